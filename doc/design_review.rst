@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before any RTL was written, and a second set of cases
+was worked through against the specification later. Each row gives the
+failing case, its severity, the fix that the specification now carries, and
+the testbench run or flow step that covers it. Runs are named as the
+testbench names them (``+test=NAME``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A shared SRAM gated with one of its users. The factor bank lost its
+       clock when the Cholesky went idle while the lanes still read it, and
+       steering-table writes hit a closed gate.
+     - high
+     - Every SRAM wrapper has its own gate, enabled by the registered
+       requests of all its users and held for the two-cycle read tail.
+     - ``registers`` (table write and read-back), ``latency``, SRAM-enable
+       script on the ``quarter`` run
+   * - R2
+     - An idle intake lost the first beat of a detection, because the beat
+       was accepted at an edge that the gated intake never saw.
+     - high
+     - An ungated flop samples ``snap_valid`` and opens the intake gate.
+       ``snap_ready`` stays low while the gate is closed, so the first beat
+       after a gap waits two cycles.
+     - ``gap``, ``reset_clk`` (beat in the first cycle after reset),
+       ``latency``
+   * - R3
+     - Enable flops and synchronizers beside the root gates were clocked
+       1.7 ns before the leaf flops, which broke the 0.6 ns skew target.
+     - high
+     - Only clock gates hang on the ungated stub. Every register is
+       clocked at leaf latency.
+     - clock-tree script on the trial tree, sign-off ``clocks``
+   * - R4
+     - An APB write that straddled a clk-only reset took effect after the
+       reset and was acknowledged OKAY.
+     - high
+     - The clk reset state is synchronized into pclk and the bridge answers
+       PSLVERR while it reads asserted. After reset the clk side answers a
+       request that is already high with an error and does nothing.
+     - ``reset_clk``
+   * - R5
+     - In the mbist mode every gate in front of a macro stayed closed, so
+       the march read garbage and every macro failed.
+     - high
+     - The BIST request is one of the enables of each wrapper gate, and the
+       mbist mode is timed with those gates open.
+     - ``mbist``, timing in the mbist mode
+   * - R6
+     - A four-product lane with flop storage counts about 8,000 cells, so
+       four lanes overshoot the size and two lanes miss the latency.
+     - high
+     - The lane is built for area (three products, narrow squarer) and
+       counted alone at the first synthesis. NUM_LANES is the count nearest
+       33,000 cells among those that meet the latency target.
+     - first-synthesis cell count in runs/, ``latency``, ``workload``
+   * - R7
+     - The result word needed 65 bits.
+     - medium
+     - The 64-bit layout of the interface description, with a 12-bit
+       sequence number and no peak index.
+     - every run (all fields of every word are checked)
+   * - R8
+     - A scene 0.5 dB louder crossed a power of two, was scaled one bit
+       less, and every D read 1.78 times larger.
+     - medium
+     - A tag beside each bank carries the block exponent, and D is
+       reported as a floating value with the exponent folded back in.
+     - ``gap`` (one scene at two levels)
+   * - R9
+     - Entering and leaving BIST broke the macros' rule of no access in the
+       cycle before or after A_BIST_EN changes.
+     - medium
+     - Each wrapper switches A_BIST_EN from its own flop after a cycle with
+       both ports idle, and keeps both ports idle for the next cycle. While
+       ``mbist_mode`` is high no unit starts.
+     - wrapper assertion, ``mbist`` (entered with a detection in flight)
+   * - R10
+     - IR drop was judged on the average power of a run that is mostly
+       table loading, which hid a factor of two.
+     - medium
+     - Power for the drop is taken over the window that the ``workload``
+       run prints around its back-to-back detections.
+     - sign-off ``power`` and ``ir``
+   * - R11
+     - VDD and VSS edge segments on TopMetal1 blocked each other's straps.
+     - medium
+     - The edge segments are on Metal5, one for each rail.
+     - sign-off ``grid``, ``routing`` and ``ir`` with all twelve taps as
+       sources
+
+Second review
+-------------
+
+These cases were found later by reading the plan. The fix for each went into
+the specification before the RTL of the unit concerned was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After BIST or at power-up the tables must be reloaded, but snapshots
+       keep arriving. Every table write is refused while the engine runs,
+       so under back-to-back traffic the reload never completes.
+     - high
+     - CONTROL.RUN, cleared by a clk reset. While it is clear the intake
+       takes no new detection, the pipeline drains and STATUS.IDLE rises.
+       Software loads the tables and then sets RUN.
+     - ``registers`` (drain to idle), ``mbist`` (reload after BIST),
+       ``reset_clk``
+   * - S2
+     - With no rule for dropped detections, a receiver can pair every later
+       result with the wrong range-Doppler cell.
+     - medium
+     - Every frame that ends consumes a sequence number, dropped or not. A
+       frame ends at ``snap_last`` or at its 32nd beat, also while beats
+       are discarded.
+     - ``errors``
+   * - S3
+     - A pclk reset during a write cleared the held address and data while
+       the clk side still performed the write, so a register could take
+       zero or a mixed value.
+     - high
+     - The held address, data and direction flops have no reset and load
+       only while request and acknowledge are both low.
+     - ``reset_pclk`` (reset at several phases of a write)
+   * - S4
+     - A steering-table read during a scan met a lane on the one port of
+       its bank, with no defined winner.
+     - medium
+     - Table reads follow the rule for writes. While the engine runs they
+       return PSLVERR and make no SRAM request.
+     - ``registers`` (table read during a scan)
+   * - S5
+     - ``mbist_mode`` reached flops across the die without a synchronizer,
+       so two flops could see its change in different cycles.
+     - medium
+     - ``mbist_mode`` passes one two-flop synchronizer in the clk domain,
+       and all BIST and functional logic uses its output. It is listed
+       among the crossings.
+     - sign-off ``crossings``, ``mbist``

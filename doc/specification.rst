@@ -1,0 +1,347 @@
+Kediri-DOA specification
+========================
+
+Kediri-DOA is the minimum-variance angle engine of the imaging radar SoC.
+For each range-Doppler cell that the CFAR block detects it receives four
+snapshots of the 16 virtual channels, builds the forward-backward smoothed
+8x8 covariance with diagonal loading, factors it as ``R = L L^H`` and, for
+each of 256 angle bins, solves ``L y = a(theta)`` and forms the
+minimum-variance denominator ``D(theta) = |y|^2``. The spectrum is
+``P = 1/D``, so peaks are the local minima of D and no divider is needed.
+Up to four peaks per detection leave on the result stream. Ports, registers
+and word layouts are in the interface description. The minimum-variance
+spectrum is that of "Design and Test of FPGA-Based Direction-of-Arrival
+Algorithms for Adaptive Array Antennas" (section 3, MVDR DOA Estimation).
+Forward-backward smoothing applies because the virtual array is uniform and
+linear.
+
+The block is flat, in IHP SG13G2, with one core clock (``clk``, 137.5 MHz)
+and one register clock (``pclk``, 50 MHz, asynchronous). It holds about
+33,000 standard cells and 12 SRAM macros.
+
+Pipeline
+--------
+
+Five units run as a pipeline. Each hand-off between units is a ping-pong
+pair of SRAMs with a full/free flag and a tag for each bank, so a unit starts
+the next detection as soon as its output bank is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 42 12 18
+
+   * - Unit
+     - Instance
+     - Work per detection
+     - Cycles
+     - Memories
+   * - Intake
+     - ``u_intake``
+     - 32 beats into a queue of 16 detections
+     - 32
+     - 2 x 256x48
+   * - Covariance
+     - ``u_cov``
+     - 4 x 9 x 36 = 1,296 complex MACs, forward-backward pass, loading
+     - about 1,500
+     - 2 x 64x64
+   * - Cholesky
+     - ``u_chol``
+     - 56 complex MACs, 28 scalings, 8 reciprocal square roots
+     - about 1,000
+     - 2 x 64x64
+   * - Scan lanes
+     - ``u_scan``, ``gen_lane[n].u_lane``
+     - 256 bins, 28 complex MACs and 8 scalings per bin
+     - about 2,700
+     - 4 x 256x48
+   * - Peak search
+     - ``u_peak``
+     - 256 reads, up to 4 minima, 1 to 4 words
+     - about 270
+     - 2 x 256x32
+
+Throughput is set by the lanes. With NUM_LANES lanes, bin ``theta`` goes
+to lane ``theta mod NUM_LANES`` and each lane works on two bins at a time,
+interleaved, to hide the latency of its multiplier and rounding steps. The
+throughput goal is the lane rate: the cycles per detection times
+NUM_LANES/4 must not exceed 2,925, which is 47,000 detections a second at
+four lanes. The latency from the last snapshot beat to the first result
+word, with the engine otherwise idle, is the sum of the stages and must not
+exceed 6,500 cycles.
+
+NUM_LANES is a parameter (2 to 5, planned 4). It is set after the first
+synthesis to the count nearest 33,000 cells among those that meet the
+latency target. With four lanes, lane ``n`` reads only steering bank ``n``.
+Other counts fetch round-robin from any bank into each lane's prefetch
+buffer, so the SRAM count stays at 12.
+
+Fixed-point path
+----------------
+
+Every step below is exact integer arithmetic except where a rounding or
+saturation is named. ``>>>`` is an arithmetic shift right,
+``rnd(v, s) = (v + 2^(s-1)) >>> s`` rounds half up, and ``sat16`` clamps to
+[-32768, 32767]. The bit-exact model ``model/doa_model.py`` implements this
+section and generates the test vectors.
+
+Covariance
+~~~~~~~~~~
+
+With ``x_s[c]`` the 12-bit complex sample of channel ``c`` in snapshot
+``s``, the unit forms for the 36 entries ``i >= j`` of the 8x8 matrix
+
+``C(i,j) = sum over s = 0..3 and m = 0..8 of x_s[m+i] * conj(x_s[m+j])``
+
+then the forward-backward sum ``R(i,j) = C(i,j) + C(7-j, 7-i)`` and adds
+LOADING to the real part of the diagonal. All values fit in 31 bits. Entry
+``(i,j)`` is stored at address ``i*(i+1)/2 + j`` as ``{im[31:0], re[31:0]}``.
+
+Block exponent
+~~~~~~~~~~~~~~
+
+The Cholesky scales the matrix by the leading one ``n`` of the largest
+diagonal entry: ``k = 30 - n`` and ``A = R << k``, so the largest diagonal
+has its leading one at bit 30. ``k`` travels with the detection in its tag
+and is folded back into D by the peak search, so a peak's level does not
+depend on how the detection was scaled.
+
+Cholesky
+~~~~~~~~
+
+The unit works on ``B = A >>> 3`` (units of 2^-28). Factor entries are
+16-bit per component in units of 2^-14. For each column ``j``:
+
+- ``d = B(j,j) - sum over k<j of |L(j,k)|^2``. If ``d < 2^16`` the pivot is
+  clamped to ``2^16`` and the detection's pivot flag is set. The floor lies
+  a few times above the rounding noise of the 16-bit factor entries (each
+  ``|L|^2`` term carries up to about 2^14), so a rank-deficient matrix is
+  clamped by a rule rather than by its rounding.
+- ``e = (27 - q) >> 1`` where ``q`` is the leading one of ``d``, and
+  ``dn = (d << 2e) >> 12`` lies in [2^14, 2^16).
+- ``m = min(65535, isqrt(2^46 / dn))`` (integer division), so that
+  ``m * 2^(e-15)`` is ``1/sqrt(d)``. The hardware finds ``m`` bit by bit.
+- For ``i > j``: ``t = B(i,j) - sum over k<j of L(i,k) conj(L(j,k))``,
+  ``u = sat16(rnd(t * 2^e, 14))`` and ``L(i,j) = sat16(rnd(u * m, 15))`` for
+  each component.
+
+The factor bank holds ``L(i,j)`` at address ``i*(i+1)/2 + j`` as
+``{32'b0, im[15:0], re[15:0]}`` and, on the diagonal, ``{45'b0, e[2:0],
+m[15:0]}``. ``L(i,i)`` itself is never stored.
+
+Scan lanes
+~~~~~~~~~~
+
+With steering elements ``a_i`` in units of 2^-11, each bin is solved by
+forward substitution:
+
+- ``acc = a_i * 2^13 - sum over k<i of L(i,k) * y_k`` (36 bits, units 2^-24)
+- ``t = sat16(rnd(acc, 14))`` and ``y_i = sat16(rnd(t * m_i * 2^e_i, 15))``
+  for each component (units 2^-10)
+- ``Dint = sum of |y_i|^2`` (35 bits, units 2^-20)
+
+A clip in any ``t`` or ``y_i`` marks the bin saturated. The spectrum word is
+0xFFFFFFFF for a saturated bin, 0 for ``Dint = 0``, and otherwise
+``{p+1, M}`` with ``p`` the leading one of ``Dint`` and ``M`` its top 24
+bits (truncated).
+
+Peak search
+~~~~~~~~~~~
+
+The folded value ``F`` adds ``k`` to the exponent field of every word other
+than 0 and 0xFFFFFFFF. Bin ``theta`` is a peak if ``F(theta)`` is below
+THRESHOLD, below ``F(theta-1)`` and not above ``F(theta+1)``, where a
+missing neighbour at bin 0 or 255 always agrees. This picks the leftmost bin
+of a flat minimum. The four smallest ``F`` are kept, ties going to the lower
+bin, and sent in bin order.
+
+Accuracy
+~~~~~~~~
+
+The model carries a floating-point evaluation of the same spectrum on the
+same smoothed and loaded covariance. We compared the two on the committed
+cases (``model/check_model.py``, which enforces the figures below) and on
+6,000 random detections of one to four targets with amplitudes of 80 to
+1,500 LSB and noise of 1.5 to 40 LSB per component.
+
+- With neither flag set, D is within 0.2 dB of the reference at every bin
+  (worst 0.135 dB over 1,930 such detections), and peak bins agree within
+  one bin (13 of 3,724 peaks were one bin off). Peak sets differ only for
+  minima shallower than 0.01 dB or for near-ties at THRESHOLD.
+- The y range of 32 clips at about 20 dB of per-element SNR, so the
+  D-saturated flag is common in strong scenes. It marks bins far from any
+  peak, which the peak search then ignores. In such detections peak bins
+  agreed in all but 56 of 1,660 peak sets, and D at a peak was up to 8.9 dB
+  off (90th percentile 0.6 dB). The committed cases stay within 1 dB.
+- A clamped pivot acts as extra loading in the deficient direction. The
+  committed rank-seven case keeps all four peak bins, with D about 11 dB
+  above the reference. No accuracy is claimed for clamped detections beyond
+  their peak bins.
+
+Detection tags
+--------------
+
+Each ping-pong bank has a tag beside its flag: the sequence number (12
+bits), the block exponent ``k`` (5 bits), the pivot flag and the
+D-saturated flag. The tag moves with the detection from bank to bank and
+ends in every result word.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 22 26
+
+   * - Memory
+     - Macro
+     - Instances
+     - Users
+   * - Intake
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - ``u_intake_ram0``, ``1``
+     - intake (write), covariance (read)
+   * - Covariance
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - ``u_cov_ram0``, ``1``
+     - covariance, Cholesky (read)
+   * - Factor
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - ``u_factor_ram0``, ``1``
+     - Cholesky, scan sequencer (read)
+   * - Steering
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - ``u_steer_ram0`` to ``3``
+     - scan sequencer (read), registers
+   * - Spectrum
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ``u_spectrum_ram0``, ``1``
+     - scan sequencer (write), peak search (read)
+
+Every user also shares each macro with the BIST controller. The intake queue
+puts detection ``w`` (0 to 15) in bank ``w[0]``, slot ``w[3:1]``, with beat
+``b`` at address ``{slot, b}``. Steering table word ``a`` lies in bank
+``a[3:2]`` at address ``{a[9:4], a[1:0]}``.
+
+Each macro sits behind a wrapper (``doa_sram_256x48``, ``doa_sram_64x64``,
+``doa_sram_256x32``) that registers its inputs, captures A_DOUT in a flop at
+the pins and muxes the BIST port. A request in cycle ``t`` reaches the macro
+at the end of ``t+1`` and its read data is valid from cycle ``t+3``, so the
+data has a full cycle after the capture flop. A_MEN is high only in cycles
+with an access, A_DLY is tied high and every mask bit is set.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk
+     - pclk
+     - Held by case analysis
+   * - func
+     - 7.272 ns
+     - 20 ns
+     - test_mode=0, scan_en=0, mbist_mode=0
+   * - shift
+     - 50 ns
+     - 50 ns
+     - test_mode=1, scan_en=1, mbist_mode=0
+   * - mbist
+     - 7.272 ns
+     - 20 ns
+     - test_mode=0, scan_en=0, mbist_mode=1
+
+Setup uncertainty is 0.2 ns and hold uncertainty 0.05 ns in every mode. The
+slow corner is slow_1p08V_125C.
+
+- ``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each
+  asserts asynchronously and is released through a two-flop synchronizer.
+  In test_mode the pins bypass the synchronizers.
+- A clk reset alone clears the pipeline, the queue, the sequence counter and
+  the registers. The clk side's reset state is synchronized into pclk, and
+  while it reads asserted the bridge answers every access with PSLVERR.
+  After its reset the clk side answers a request that is already raised
+  with an error acknowledge and does nothing, so an access that straddles
+  the reset never takes effect after it.
+- A pclk reset alone abandons the access in flight. The held address, data
+  and direction flops of the bridge have no reset and load only while
+  request and acknowledge are both low, so the clk side completes the access
+  with its original values or never sees it. Every register keeps its value.
+- The crossings are the APB request and acknowledge (two-flop synchronizers
+  with held data), the clk reset state into pclk, the two resets, and
+  ``mbist_mode`` into clk. Each is bounded with a maximum delay of 7 ns.
+
+Clock gating and wake-up
+------------------------
+
+Each unit has a root gate where its branch leaves the clock trunk, so only a
+short ungated stub toggles when the engine is idle. Register groups with
+their own load enables sit behind leaf gates. Each SRAM wrapper has a gate
+of its own, enabled by the registered requests of all its users and held for
+the two-cycle read tail. The gates are ``doa_clock_gate`` around
+sg13g2_slgcp_1, with ``scan_en`` as the test enable.
+
+- Only clock gates hang on the ungated stub. Gate-enable flops,
+  synchronizers and the hand-off flags and tags are ungated and hang on a
+  branch balanced to the leaves.
+- A unit wakes from the full flag of its input bank. The intake wakes from
+  ``snap_valid``, sampled by an ungated flop, and holds ``snap_ready`` low
+  while its gate is closed. The first beat after an idle gap waits two
+  cycles.
+- At least 92% of the flops sit behind a gate. In the quarter-rate run each
+  SRAM's A_MEN is high for no more than its busy cycles plus 2%, where a
+  bank is busy while its writer or its reader works on it.
+
+Power targets use three testbench runs on the final netlist: full load
+(back-to-back detections), a quarter of the full detection rate, and idle.
+Standard-cell power at idle must be at most 15% of full load, and at a
+quarter rate at most 40%. With dynamic power proportional to the work, the
+quarter-rate figure is about ``0.25 + 0.75 * idle``, so the idle bar is the
+one that binds.
+
+Test
+----
+
+Full scan with 8 chains, stitched by placement after global placement.
+Chains 0 to 6 hold clk-domain flops and chain 7 the pclk domain, so no
+chain mixes clocks, and no chain ends on a synchronizer's first stage. The
+scan ports stand in the RTL with ``scan_out`` tied low until the chains are
+stitched.
+
+A March C- controller drives the macros' BIST ports while the synchronized
+``mbist_mode`` is high: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0), up(r0), over addresses 0 to 255 on all twelve macros at once.
+The 64-deep macros ignore addresses above 63. Data 0 is the background
+``01`` repeated across the word and data 1 its complement. A comparator
+beside each macro sets that macro's bit in MBIST_FAIL_MAP. Each wrapper
+switches A_BIST_EN from its own flop only after a cycle with both ports
+idle, and keeps both idle for the cycle after, because the macro allows no
+access in the cycle before or after the change.
+
+Floorplan and clocking
+----------------------
+
+FLOORPLAN
+
+Budgets
+-------
+
+- SRAM read capture. Clock to A_DOUT is 5.15 to 5.32 ns at the slow corner.
+  With 5% derate, 0.2 ns of uncertainty and the capture flop's setup, about
+  1.4 ns remain for the wire, so the capture flop sits at the pins and no
+  logic comes between.
+- Lane accumulate. The 36-bit complex add closes in one 7.272 ns cycle, and
+  the multipliers ahead of it are pipelined in two stages.
+- Clock insertion. The planning budget at the slow corner is 1.2 ns of
+  trunk, 0.35 ns for each of two gate levels and 1.0 ns of branch and leaf,
+  2.9 ns in all against the 3.0 ns target. Skew must stay within 0.6 ns,
+  SRAM clock pins included.
+- Root-gate enable. An enable launched at about 2.9 ns (leaf latency) is
+  needed by about 8.0 ns (gate clock at 1.2 ns plus the period, less
+  uncertainty and setup), which leaves about 4.7 ns for its wire.
+- IR drop. Static drop scales with current, so 2% at 1.25 times full-load
+  power is 1.6% at full-load power, which is the limit that sign-off holds.
+  Power is taken over the window that the workload run prints around its
+  back-to-back detections.
