@@ -1,0 +1,147 @@
+set design kediri_doa
+set build $::env(BUILD)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# KIT
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The technology and cell views are the flow platform's, which sign-off
+# reads too; the kit's own technology LEF names its vias otherwise.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set slow_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set memories {
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set site CoreSite
+
+# FLOORPLAN
+set floorplan(utilization) 0.52          ;# standard cells and macros over the core
+set floorplan(aspect) 1.4                ;# core width over height
+set floorplan(growth) 0.10               ;# repair and clock tree, over the scanned cells
+set floorplan(tolerance) 0.02
+set floorplan(core_space) {32 32 12 12}  ;# bottom top left right, room for the edge segments
+set floorplan(halo) 20.0
+set floorplan(channel) 60.0              ;# least space between macros
+set floorplan(intake_channel) 200.0      ;# intake write logic east of the intake banks
+set floorplan(pair_channel) 150.0        ;# logic between two facing 64x64 banks
+set floorplan(spectrum_gap) 200.0        ;# res_* pins between the spectrum banks
+set floorplan(corner_pins) {clk rst_n}
+set floorplan(corner_span) 150.0         ;# clock and reset pins this far from the core's west end
+
+# Pin sides and macro orientations, by pattern.
+set floorplan(pins,left) {snap_*}
+set floorplan(pins,right) {res_*}
+set floorplan(pins,bottom) {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr test_mode scan_en scan_in* scan_out* mbist_*}
+set floorplan(macros) {
+    intake   {*u_intake_ram*}   R90
+    cov0     {*u_cov_ram0*}     R0
+    cov1     {*u_cov_ram1*}     MX
+    factor0  {*u_factor_ram0*}  R0
+    factor1  {*u_factor_ram1*}  MX
+    steering {*u_steer_ram*}    R90
+    spectrum {*u_spectrum_ram*} R270
+}
+
+# ROUTING
+set routing(signal) Metal2-TopMetal1
+set routing(clock) Metal3-TopMetal1
+set routing(top) TopMetal1
+
+# POWER GRID
+set grid(rail_width) 0.44
+set grid(strap_layer) TopMetal1
+set grid(strap_width) 3.0
+set grid(strap_pitch) 33.0               ;# rounded so that pairs fall on the pads
+set grid(memory_width) 2.0               ;# Metal5 over the 64x64 banks
+set grid(memory_pitch) 10.0
+set grid(edge_layer) Metal5
+set grid(edge_width) 10.0                ;# edge segment of each rail
+set grid(edge_spacing) 2.0
+set grid(pad_width) 14.0                 ;# TopMetal1 landing pads under the SoC's taps
+set grid(pad_fractions) {0.1667 0.5 0.8333}
+
+# SCAN
+set scan(chains) 8
+set scan(pclk_chain) 7
+set scan(swap) {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# PLACEMENT
+set placement(density) 0.60
+set placement(seed) 1
+set placement(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set placement(setup_margin) 0.0
+
+# CLOCK TREE
+set cts(buffers) {sg13g2_buf_16}
+set cts(root_buffer) sg13g2_buf_16
+set cts(cluster_size) 8
+set cts(cluster_diameter) 150
+set cts(buffer_distance) 500
+set cts(max_skew) 0.25
+set cts(hold_margin) 0.1
+
+# COMMON STEPS
+proc memory_lef {memory} {
+    set view $::platform/lef/$memory.lef
+    if {[file exists $view]} { return $view }
+    return $::kit/sg13g2_sram/lef/$memory.lef
+}
+
+proc read_libraries {} {
+    global tech_lef cell_lef slow_lib kit memories
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach memory $memories {
+        read_lef [memory_lef $memory]
+    }
+    read_liberty $slow_lib
+    foreach memory $memories {
+        read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+    }
+}
+
+# A name in the constraints that matches nothing only warns in the timer,
+# so those warnings stop the flow here.
+proc read_constraints {sdc} {
+    set messages ""
+    with_output_to_variable messages { read_sdc $sdc }
+    puts -nonewline $messages
+    set misses [regexp -all -inline -line {^.*(?:not found|does nothing|keeps nothing|matches nothing).*$} $messages]
+    if {[llength $misses]} {
+        error "constraints in $sdc match nothing:\n[join $misses \n]"
+    }
+    source $::platform/setRC.tcl
+}
+
+# Endpoints that an asynchronous port reaches are timed by their bound
+# alone, which check_setup still lists, so each listed pin is looked up.
+proc check_constrained {} {
+    set listing ""
+    with_output_to_variable listing { check_setup -verbose -unconstrained_endpoints }
+    set loose {}
+    foreach line [split $listing \n] {
+        if {![regexp {^\s+(\S+)$} $line -> pin]} continue
+        set report ""
+        with_output_to_variable report { report_checks -to [get_pins $pin] -format end }
+        if {![regexp {(MET|VIOLATED)} $report]} { lappend loose $pin }
+    }
+    if {[llength $loose]} {
+        error "[llength $loose] unconstrained endpoints, such as [lrange $loose 0 9]"
+    }
+    puts "constraints: every endpoint is timed"
+}
+
+proc save_stage {name args} {
+    global build
+    write_db $build/$name.odb
+    if {"def" in $args} { write_def $build/$name.def }
+    if {"netlist" in $args} { write_verilog $build/$name.v }
+}
