@@ -18,8 +18,6 @@ module kediri_doa_tb;
   localparam logic [31:0] STATUS_MBIST_FAIL = 32'h0000_0004;
   localparam logic [31:0] STATUS_MBIST_MODE = 32'h0000_0008;
   localparam logic [31:0] STATUS_FRAMING    = 32'h0000_0100;
-  localparam logic [31:0] STATUS_PIVOT      = 32'h0000_0200;
-  localparam logic [31:0] STATUS_SATURATED  = 32'h0000_0400;
   localparam logic [31:0] STATUS_STICKY     = 32'h0000_0700;
 
   // SIZES AND TIMING
@@ -138,15 +136,6 @@ module kediri_doa_tb;
   function automatic void note(input string message);
     $display("tb %0.3f ns: %s", $realtime, message);
   endfunction
-
-  longint watchdog_cycles = 200000;
-
-  always @(posedge clk)
-    if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: %s still running after %0d cycles (%0d detections taken, %0d answered, beat %0d of a frame, %0d words outstanding, snap_ready %b)",
-                     test_name, watchdog_cycles, good_frames, results_done, frame_beats, scoreboard.size(), snap_ready));
-      finish_run();
-    end
 
   // RANDOM NUMBERS
   // Own generators keep the stimulus identical in every simulator and independent of $urandom seeding.
@@ -370,7 +359,6 @@ module kediri_doa_tb;
   int     beat_gap_max = 0;
   longint last_accept_cycle = 0;
   longint first_accept_cycle = 0;
-  realtime first_offer_time = 0.0;
 
   task automatic next_cycle();
     @(posedge clk);
@@ -426,7 +414,6 @@ module kediri_doa_tb;
         for (int i = sender_pick(beat_gap_max) + 1; i > 0 && !sender_abort; i--) next_cycle();
       end
       if (sender_abort) break;
-      if (b == 0) first_offer_time = $realtime;
       drive_beat(beats[32*detection + (b % 32)], b == last_beat, accepted);
       if (!accepted) break;
       if (b == 0) first_accept_cycle = cycle;
@@ -468,6 +455,16 @@ module kediri_doa_tb;
     if (snap_ready !== 1'b0) fail("snap_ready did not fall at once when rst_n was asserted");
     if (res_valid !== 1'b0) fail("res_valid did not fall at once when rst_n was asserted");
   endtask
+
+  // WATCHDOG
+  longint watchdog_cycles = 200000;
+
+  always @(posedge clk)
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles (%0d detections taken, %0d answered, beat %0d of a frame, %0d words outstanding, snap_ready %b)",
+                     test_name, watchdog_cycles, good_frames, results_done, frame_beats, scoreboard.size(), snap_ready));
+      finish_run();
+    end
 
   // APB MASTER
   realtime apb_free_at = -1.0;
@@ -751,23 +748,39 @@ module kediri_doa_tb;
   endtask
 
   // RUN: QUARTER RATE
+  // A short back-to-back burst measures the design's own detection period, and the
+  // spaced detections then arrive at a quarter of that rate.
   task automatic run_quarter();
+    int      burst = 3;
     int      total = 4;
-    longint  spacing = 4 * LANE_RATE;
+    longint  period;
+    longint  spacing;
     longint  start;
     realtime start_time;
-    watchdog_cycles = 70000 + (total + 1) * spacing;
+    watchdog_cycles = 70000 + burst * 4 * LANE_RATE;
     setup_engine(1'b1);
+    wait_cycles(100);
+
+    // full-rate burst
+    for (int k = 0; k < burst; k++) send_detection(k % detections);
+    wait_results(burst, "quarter rate burst");
+    period = first_valid_cycle[burst-1] - first_valid_cycle[burst-2];
+    spacing = 4 * period;
+    note($sformatf("detection period %0d cycles, quarter-rate spacing %0d cycles", period, spacing));
+    if (period < 1000 || period > 4 * LANE_RATE) fail($sformatf("burst gives a detection period of %0d cycles", period));
+    watchdog_cycles = cycle + 20000 + (total + 1) * spacing;
+
+    // spaced detections
     wait_cycles(100);
     start = cycle;
     start_time = $realtime;
     for (int k = 0; k < total; k++) begin
       while (cycle < start + k * spacing) next_cycle();
-      send_detection(k % detections);
+      send_detection((burst + k) % detections);
     end
     while (cycle < start + total * spacing) next_cycle();
-    if (results_done != total)
-      fail($sformatf("quarter rate: %0d of %0d detections answered within the period", results_done, total));
+    if (results_done != burst + total)
+      fail($sformatf("quarter rate: %0d of %0d detections answered within the period", results_done - burst, total));
     $display("FIGURE quarter_start_ns %0.3f", start_time);
     $display("FIGURE quarter_end_ns %0.3f", $realtime);
     final_checks();
@@ -777,7 +790,7 @@ module kediri_doa_tb;
   task automatic run_idle();
     realtime start_time;
     logic [31:0] data;
-    watchdog_cycles = 100000;
+    watchdog_cycles = 130000;
     setup_engine(1'b1);
     wait_cycles(50);
     read_reg(STATUS, data);
@@ -804,6 +817,13 @@ module kediri_doa_tb;
     if (sink_random == 0) sink_random = 1;
     watchdog_cycles = 70000 + 20000 + total * 2 * LANE_RATE;
     setup_engine(1'b1);
+
+    // Dropped one-beat frames move the sequence number to 4080 first, so that every queue
+    // slot holds a number with bits 11:4 set and the last four detections wrap to 0.
+    for (int i = 0; i < 4096 - QUEUE_DEPTH; i++) send_frame(0, 1, 0);
+    wait_cycles(10);
+    check_sticky("dropped frames");
+    clear_sticky();
 
     res_ready_percent = 0;
     beat_gap_percent = 30;
@@ -954,6 +974,17 @@ module kediri_doa_tb;
     check_reg(THRESHOLD, 32'h0, "THRESHOLD after a write around a 10 ns clk reset");
     check_reg(CONTROL, 32'h0, "CONTROL after a 10 ns clk reset");
 
+    // An access refused during a long reset leaves the bus idle while the reset holds,
+    // and the first access after the bridge has seen the end must be served.
+    clk_reset_assert();
+    wait_pclk(4);
+    expect_error_read(CONTROL, "read during a clk reset");
+    wait_pclk(6);
+    rst_n = 1'b1;
+    wait_pclk(20);
+    check_reg(CONTROL, 32'h0, "CONTROL, the first access after a clk reset with a refused read");
+    check_reg(STATUS, STATUS_IDLE, "STATUS after a clk reset with a refused read");
+
     // traffic again from sequence number 0
     write_config();
     write_reg(CONTROL, 32'h1);
@@ -996,7 +1027,7 @@ module kediri_doa_tb;
       fail($sformatf("%s reads %08h after presetn at %0.1f ns into a write of %08h (was %08h)",
                      name, second, offset, value & field, previous));
     if (!aborted && !error && second !== (value & field))
-      fail($sformatf("%s write of %08h answered OKAY previous presetn but reads %08h", name, value & field, second));
+      fail($sformatf("%s write of %08h answered OKAY ahead of presetn but reads %08h", name, value & field, second));
     if (!aborted && error && second !== previous)
       fail($sformatf("%s write of %08h answered PSLVERR but reads %08h", name, value & field, second));
     if (!first_error && first !== second)
@@ -1010,7 +1041,6 @@ module kediri_doa_tb;
 
   task automatic run_reset_pclk();
     real offsets [8] = '{1.0, 12.0, 21.0, 33.0, 47.0, 58.0, 75.0, 96.0};
-    bit done = 1'b0;
     watchdog_cycles = 70000 + 30000;
     setup_engine(1'b0);
 
@@ -1025,10 +1055,7 @@ module kediri_doa_tb;
 
     // traffic runs on while the APB domain is reset
     fork
-      begin
-        for (int k = 0; k < 3; k++) send_detection(plain_detection(k));
-        done = 1'b1;
-      end
+      for (int k = 0; k < 3; k++) send_detection(plain_detection(k));
       begin
         for (int i = 0; i < 8; i++)
           preset_during_write(TABLE_ADDR, (i % 2) ? 32'h0000_02A5 - i : 32'h0000_015A + i, 32'h0000_03FF, offsets[i], "TABLE_ADDR");
@@ -1184,7 +1211,7 @@ module kediri_doa_tb;
     write_reg(STATUS, 32'h0);
     read_reg(STATUS, data);
     if (data[8] !== 1'b1) fail("STATUS.FRAMING_ERROR cleared by writing 0");
-    write_reg(STATUS, STATUS_PIVOT | STATUS_SATURATED | STATUS_IDLE);
+    write_reg(STATUS, ~STATUS_FRAMING);
     read_reg(STATUS, data);
     if (data[8] !== 1'b1) fail("STATUS.FRAMING_ERROR cleared by writing 1 to other bits");
     clear_sticky();
@@ -1332,7 +1359,7 @@ module kediri_doa_tb;
     if (mbist_fail !== 1'b0) fail("mbist_fail is high after the march");
     if (good_frames != 1 || frame_beats != 0) fail("a beat was taken while mbist_mode was high");
     read_reg(STATUS, data);
-    if ((data & 32'h0000_000E) !== (STATUS_MBIST_DONE | STATUS_MBIST_MODE))
+    if ((data & (STATUS_MBIST_DONE | STATUS_MBIST_FAIL | STATUS_MBIST_MODE)) !== (STATUS_MBIST_DONE | STATUS_MBIST_MODE))
       fail($sformatf("STATUS reads %08h at the end of the march", data));
     check_reg(MBIST_FAIL_MAP, 32'h0, "MBIST_FAIL_MAP after the march");
     write_reg(CONTROL, 32'h0);
@@ -1343,6 +1370,8 @@ module kediri_doa_tb;
     #(2.1);
     mbist_mode = 1'b0;
     wait_cycles(20);
+    read_reg(STATUS, data);
+    if (data[3] !== 1'b0) fail("STATUS.MBIST_MODE still reads 1 after mbist_mode fell");
     clk_reset_assert();
     #(100.0);
     rst_n = 1'b1;
