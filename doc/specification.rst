@@ -323,7 +323,58 @@ access in the cycle before or after the change.
 Floorplan and clocking
 ----------------------
 
-FLOORPLAN
+The outline is a rectangle of 1.4:1 at 52% utilization, counting standard
+cells and macros over the core. The twelve macros take 726,033 um2 (six
+256x48 at 70,850, four 64x64 at 50,489 and two 256x32 at 49,488). With three
+lanes synthesis gives 704,813 um2 of cells. Scan flops and 10% for repair
+and the clock tree bring that to about 892,900 um2, so the core is
+(892,900 + 726,033) / 0.52 = 3.11 mm2, or 2090.4 x 1493.1 um. The outline is
+recomputed from the netlist until RTL freeze and then fixed.
+
+Data flows west to east:
+
+.. code-block:: text
+
+    north: 3 VDD + 3 VSS landing pads (TopMetal2 taps of the SoC)
+    +------------------------------------------------------------------+
+    |IN0|  intake    [COV0 ]            |S0| lane 0  |S1| lane 1 |SP0|  |
+    |   |  write     [COV1 ]   cov MAC  |  |         |  |        |   | res_*
+    +---+                               |  |         |  |        +---+  >
+    snap_* >         Cholesky           |S2| lane 2  |S3|  peak  |SP1|  |
+    |IN1|            [FACT0]            |  |         |  |        |   |  |
+    |   |            [FACT1]  bcast     |  |         |  |        |   |  |
+    +-clk-rst_n---------APB and test pins------------------------------+
+    south: 3 VDD + 3 VSS landing pads
+
+- The intake banks stand rotated in the west corners, with the snapshot
+  pins in the gap between them and 200 um of channel to their east for the
+  intake's write logic.
+- The 64x64 pairs are horizontal, covariance in the upper half and factor in
+  the lower, each pair facing a 150 um channel that holds its users.
+- The steering banks are rotated columns, two above two, west of the lanes
+  that read them. The spectrum pair is rotated on the east edge with the
+  result pins in a 200 um gap between its banks.
+- Every macro has a 20 um halo, and no channel between macros is narrower
+  than 60 um. The macros block Metal1 to Metal4, so vertical wiring, the
+  clock and the grid use these channels.
+- Pins: 51 on the west edge (snapshots), 67 on the east (results), 104 on
+  the south (APB and test), and ``clk`` and ``rst_n`` within 150 um of the
+  southwest corner. Signals route on Metal2 to TopMetal1.
+
+Power grid. Each rail has three TopMetal1 landing pads (14 um) at 1/6, 1/2
+and 5/6 of the width on the north and on the south edge, under the SoC's
+TopMetal2 taps. A 10 um Metal5 segment for each rail runs along each of
+those edges and joins the pads to the vertical TopMetal1 straps (3 um at a
+33 um pitch), because two rails' segments on TopMetal1 would block each
+other's straps. The 64x64 macros keep their Metal4 supply pins upright, so
+Metal5 straps (2 um at 10 um) cross them. In the rotated banks those pins
+run horizontally and the TopMetal1 straps cross them through stacked vias.
+TopMetal2 is left to the SoC.
+
+Clock. ``clk`` enters at the southwest corner. A trunk of large buffers
+runs to the root gates, and each unit has a balanced branch below its gate.
+Registers that no gate serves hang on a branch balanced to the leaves, and
+only clock gates sit on the ungated stub.
 
 Budgets
 -------

@@ -1,6 +1,6 @@
 // Minimum-variance angle engine: snapshots in, angle peaks out.
 module kediri_doa #(
-    parameter NUM_LANES = 4
+    parameter NUM_LANES = 3
 ) (
     input         clk,
     input         rst_n,
