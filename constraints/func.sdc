@@ -10,8 +10,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan shift is off and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
 # mbist_mode is used only behind its synchronizer, so the mode is held at the
-# synchronizer's flops and the port keeps its own bounded path below.
-set_case_analysis 0 [get_pins u_mbist_mode_sync.*/Q]
+# synchronizer's output flop. The port and the first stage keep their own
+# bounded path below.
+set_case_analysis 0 [get_pins u_mbist_mode_sync.stable*/Q]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -7,14 +7,20 @@ read_constraints $::env(SDC)
 set_dont_use $placement(dont_use)
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, the mode pins too.
+free_modes
+buffer_ports
+
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $placement(setup_margin)
 detailed_placement
 check_placement
-estimate_parasitics -placement
 
 # REPORTS
+read_constraints $::env(SDC)
+estimate_parasitics -placement
 check_constrained
 report_checks -path_delay max -group_path_count 5 -format end > $build/detail_place.endpoints.rpt
 report_checks -path_delay max > $build/detail_place.paths.rpt

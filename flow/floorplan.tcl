@@ -45,13 +45,27 @@ set final_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $floorplan(growt
 set core_area [expr {($final_cell_area + $macro_area) / $floorplan(utilization)}]
 set core_height [expr {round(sqrt($core_area / $floorplan(aspect)) / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $floorplan(aspect) / $site_width) * $site_width}]
+puts [format "floorplan: estimate %.1f x %.1f um" $core_width $core_height]
+if {[info exists floorplan(core_size)]} {
+    lassign $floorplan(core_size) core_width core_height
+}
 lassign $floorplan(core_space) bottom top left right
 set bottom [expr {ceil($bottom / $row_height) * $row_height}]
 set left [expr {ceil($left / $site_width) * $site_width}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$left + $core_width + $right}] [expr {$bottom + $core_height + $top}]] \
     -core_area [list $left $bottom [expr {$left + $core_width}] [expr {$bottom + $core_height}]]
-source $platform/make_tracks.tcl
+
+# TRACKS
+# The platform's pitches on Metal1 to Metal5 miss the cells' grid, which
+# slows detailed routing, so those layers get tracks on the site and row
+# grid. The top layers keep the platform's.
+lassign $routing(track_pitch) x_pitch y_pitch
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch $x_pitch -y_offset 0.0 -y_pitch $y_pitch
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set core [$block getCoreArea]
 set x0 [expr {double([$core xMin]) / $dbu}]
 set y0 [expr {double([$core yMin]) / $dbu}]

@@ -10,6 +10,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set slow_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set memories {
     RM_IHPSG13_1P_256x48_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -21,6 +22,11 @@ set site CoreSite
 set floorplan(utilization) 0.52          ;# standard cells and macros over the core
 set floorplan(aspect) 1.4                ;# core width over height
 set floorplan(growth) 0.10               ;# repair and clock tree, over the scanned cells
+# The outline is fixed at RTL freeze: the routed design had 959,858 um2 of
+# cells and 726,033 um2 of macros, which at 52% and 1.4:1 give this core on
+# whole rows and sites.
+set floorplan(core_size) {2132.64 1523.34}
+set floorplan(placement_growth) 0.135     ;# cell area from scan stitching to the routed design
 set floorplan(tolerance) 0.02
 set floorplan(core_space) {32 32 12 12}  ;# bottom top left right, room for the edge segments
 set floorplan(halo) 20.0
@@ -49,6 +55,20 @@ set floorplan(macros) {
 set routing(signal) Metal2-TopMetal1
 set routing(clock) Metal3-TopMetal1
 set routing(top) TopMetal1
+set routing(track_pitch) {0.48 0.42}     ;# x y on Metal1 to Metal5, the site width and a ninth of a row
+# Metal2 takes most pin access, so global routing leaves it the most room.
+set routing(adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set routing(overflow_iterations) 100
+set routing(end_iteration) 64
+# Sign-off reads slow-corner capacitance 12% over the nominal extraction
+# that the routed repair sees, so that repair keeps setup slack, slew and
+# load in hand for it.
+set routing(setup_margin) 0.3
+set routing(hold_margin) 0.05
+set routing(limit_margin) 15             ;# percent of the slew and capacitance limits
+set routing(antenna_diode) sg13g2_antennanp
+set routing(antenna_margin) 10
+set routing(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # POWER GRID
 set grid(rail_width) 0.44
@@ -86,7 +106,18 @@ set cts(cluster_size) 8
 set cts(cluster_diameter) 150
 set cts(buffer_distance) 500
 set cts(max_skew) 0.25
-set cts(hold_margin) 0.1
+set cts(setup_margin) 0.2
+set cts(hold_margin) 0.1                 ;# the SRAMs' hold, which the fast corner sets
+set cts(insertion_limit) 3.0
+set cts(skew_limit) 0.6
+
+# CORNERS
+# Each corner names the suffix of the cell and SRAM Liberty files, and the
+# factor on extracted capacitance (max RC at slow, min RC at fast).
+set corner(slow) {slow_1p08V_125C slow_1p08V_125C 1.12}
+set corner(typ) {typ_1p20V_25C typ_1p20V_25C 1.0}
+set corner(fast) {fast_1p32V_m40C fast_1p32V_m55C 0.88}
+set timing_corners {slow fast}
 
 # COMMON STEPS
 proc memory_lef {memory} {
@@ -95,16 +126,27 @@ proc memory_lef {memory} {
     return $::kit/sg13g2_sram/lef/$memory.lef
 }
 
-proc read_libraries {} {
+proc read_libraries {{corners {}}} {
     global tech_lef cell_lef slow_lib kit memories
     read_lef $tech_lef
     read_lef $cell_lef
     foreach memory $memories {
         read_lef [memory_lef $memory]
     }
-    read_liberty $slow_lib
-    foreach memory $memories {
-        read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+    if {![llength $corners]} {
+        read_liberty $slow_lib
+        foreach memory $memories {
+            read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach name $corners {
+        lassign $::corner($name) cell_suffix memory_suffix
+        read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
+        foreach memory $memories {
+            read_liberty -corner $name $kit/sg13g2_sram/lib/${memory}_$memory_suffix.lib
+        }
     }
 }
 
@@ -119,6 +161,19 @@ proc read_constraints {sdc} {
         error "constraints in $sdc match nothing:\n[join $misses \n]"
     }
     source $::platform/setRC.tcl
+}
+
+# Repairs time the paths of every mode at once, so the pins that the
+# constraints hold for one mode (scan shift, reset bypass, memory BIST) are
+# set free. Each of them is static within a mode, so its own transitions
+# are not timed. Reports read the constraints again.
+proc free_modes {} {
+    set mode_ports [get_ports {test_mode scan_en}]
+    set mode_pins [get_pins u_mbist_mode_sync.stable*/Q]
+    unset_case_analysis $mode_ports
+    unset_case_analysis $mode_pins
+    set_false_path -from $mode_ports
+    set_false_path -through $mode_pins
 }
 
 # Endpoints that an asynchronous port reaches are timed by their bound

@@ -44,10 +44,20 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    [expr {100 * $utilization}] $cell_area $macro_area $core_area]
+
+# Before the tree and the last repairs the cells are counted as they will be
+# in the routed design, with the growth measured on it.
+set growth [expr {$stage eq "final" ? 0.0 : $floorplan(placement_growth)}]
+set utilization [expr {($cell_area * (1.0 + $growth) + $macro_area) / $core_area}]
+set message [format "utilization %.1f%% (cells %.0f um2 with %.1f%% to come, macros %.0f um2, core %.0f um2)" \
+    [expr {100 * $utilization}] $cell_area [expr {100 * $growth}] $macro_area $core_area]
 if {abs($utilization - $floorplan(utilization)) > $floorplan(tolerance)} { fail $message } else { pass $message }
+if {[info exists floorplan(core_size)]} {
+    lassign $floorplan(core_size) frozen_width frozen_height
+    if {abs([um [$core dx]] - $frozen_width) > 0.01 || abs([um [$core dy]] - $frozen_height) > 0.01} {
+        fail [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" [um [$core dx]] [um [$core dy]] $frozen_width $frozen_height]
+    }
+}
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - $floorplan(aspect)) > 0.01} { fail "core aspect $aspect" } else { pass [format "core %.1f x %.1f um" [um [$core dx]] [um [$core dy]]] }
 

@@ -8,6 +8,8 @@ gds = "build/kediri_doa/layout/final.gds"
 
 [power]
 workload = "test=workload"
+# The drop is fed only at the supply pins, which are the six TopMetal1
+# landing pads of each rail under the SoC's TopMetal2 taps.
 
 # MODES
 [[mode]]
@@ -38,3 +40,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the eight chains are stitched after global placement, so scan_in drives nothing and scan_out is tied low in the RTL"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are word aligned, so the byte offset is ignored; the bridge starts the crossing in the setup phase of every transfer, so the access phase that penable marks carries no new information"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "mbist"]
+reason = "each reset pin asserts asynchronously and is released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stable"]
+modes = ["func", "mbist"]
+reason = "the synchronized core reset, which the pclk side reads through u_core_reset_state_sync to refuse accesses while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_mode"]
+reason = "tester pin; one two-flop synchronizer in clk feeds every user, so no two flops can see its change in different cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_q", "u_regs.ack_q"]
+reason = "four-phase handshake: the request passes two flops into clk and the acknowledge two flops into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.addr_q", "u_bridge.wdata_q", "u_bridge.write_q"]
+reason = "held by the bridge from before the request rises until the acknowledge falls; the register file samples them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata_q", "u_regs.ack_err_q"]
+reason = "held by the register file while the acknowledge is high; the bridge samples them only after its synchronized acknowledge"
