@@ -8,8 +8,9 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place detail cts-trial early check-floorplan clock-tree equivalence ci clean FORCE
-all: synth place equivalence detail cts-trial check-floorplan clock-tree
+.PHONY: all synth floorplan place detail cts route final gds views pictures signoff early check-floorplan check-floorplan-final clock-tree equivalence ci clean FORCE
+.PHONY: sram-enable power-ratios
+all: synth place equivalence detail cts check-floorplan clock-tree
 
 # CONTENT HASHES
 # A stage runs again only when the content of one of its inputs changed: its
@@ -39,7 +40,13 @@ $(LAYOUT_DIR)/scan_stitch.sha: $(LAYOUT_DIR)/global_place.odb flow/scan_stitch.t
 	$(refresh_hash)
 $(LAYOUT_DIR)/detail_place.sha: $(LAYOUT_DIR)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
 	$(refresh_hash)
-$(LAYOUT_DIR)/cts_trial.sha: $(LAYOUT_DIR)/detail_place.odb flow/cts_trial.tcl $(FLOW_COMMON) FORCE
+$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/detail_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(refresh_hash)
+$(LAYOUT_DIR)/global_route.sha: $(LAYOUT_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE
+	$(refresh_hash)
+$(LAYOUT_DIR)/detail_route.sha: $(LAYOUT_DIR)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
+	$(refresh_hash)
+$(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/detail_route.odb flow/final.tcl $(FLOW_COMMON) FORCE
 	$(refresh_hash)
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha
@@ -48,7 +55,33 @@ $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/scan_stitch.odb
 detail: $(LAYOUT_DIR)/detail_place.odb
-cts-trial: $(LAYOUT_DIR)/cts_trial.odb
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/detail_route.odb
+final: $(LAYOUT_DIR)/final.odb
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.sdc: $(LAYOUT_DIR)/final.odb
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.odb
+
+# GDS
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/stream_gds.py tools/tools.mk
+	$(call stream,$<,$@)
+gds: $(LAYOUT_DIR)/final.gds
+
+# HAND-OFF VIEWS
+# Each corner's timing view comes from a session of its own. The slow one
+# also writes the abstract, and copies the netlist and the constraints.
+CORNERS := slow typ fast
+VIEW_DIR := $(LAYOUT_DIR)/views
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	CORNER=$* $(call layout,flow/views.tcl,$(VIEW_DIR)/$*.log,)
+views: $(foreach corner,$(CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+
+# PICTURES
+$(BUILD)/placed.png: $(LAYOUT_DIR)/cts.def scripts/layout_image.tcl
+	$(call picture,$<,$@)
+$(BUILD)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_image.tcl
+	$(call picture,$<,$@)
+pictures: $(BUILD)/placed.png $(BUILD)/routed.png
 
 # CHECKS
 $(LAYOUT_DIR)/check_floorplan.sha: $(LAYOUT_DIR)/scan_stitch.odb scripts/check_floorplan.tcl flow/settings.tcl FORCE
@@ -57,18 +90,28 @@ $(LAYOUT_DIR)/check_floorplan.log: $(LAYOUT_DIR)/check_floorplan.sha
 	$(call layout,scripts/check_floorplan.tcl,$@.new,)
 	@mv $@.new $@ && tail -3 $@
 check-floorplan: $(LAYOUT_DIR)/check_floorplan.log
+$(LAYOUT_DIR)/check_floorplan_final.log: $(LAYOUT_DIR)/final.odb scripts/check_floorplan.tcl flow/settings.tcl
+	STAGE=final $(call layout,scripts/check_floorplan.tcl,$@.new,)
+	@mv $@.new $@ && tail -3 $@
+check-floorplan-final: $(LAYOUT_DIR)/check_floorplan_final.log
 
-$(LAYOUT_DIR)/clock_tree.sha: $(LAYOUT_DIR)/cts_trial.odb scripts/clock_tree_report.tcl FORCE
+$(LAYOUT_DIR)/clock_tree.sha: $(LAYOUT_DIR)/cts.odb scripts/clock_tree_report.tcl FORCE
 	$(refresh_hash)
 $(LAYOUT_DIR)/clock_tree.log: $(LAYOUT_DIR)/clock_tree.sha
 	$(call layout,scripts/clock_tree_report.tcl,$@.new,)
 	@mv $@.new $@ && tail -4 $@
 clock-tree: $(LAYOUT_DIR)/clock_tree.log
 
-$(BUILD)/equivalence/inputs.sha: $(LAYOUT_DIR)/scan_stitch.v $(RTL) $(EQUIVALENCE_JOB) tools/tools.mk FORCE
+# The routed tree is checked on its extracted parasitics.
+$(LAYOUT_DIR)/final_clock_tree.log: $(LAYOUT_DIR)/final.odb scripts/clock_tree_report.tcl
+	STAGE=final $(call layout,scripts/clock_tree_report.tcl,$@.new,)
+	@mv $@.new $@ && tail -4 $@
+
+$(BUILD)/equivalence/inputs.sha: $(SYNTH_DIR)/$(DESIGN).v $(LAYOUT_DIR)/scan_stitch.v $(RTL) \
+		$(EQUIVALENCE_JOB) $(EQUIVALENCE_NETLIST_JOB) tools/tools.mk FORCE
 	$(refresh_hash)
 $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha
-	$(call equivalence,$(BUILD)/equivalence/work,$(LAYOUT_DIR)/scan_stitch.v,$(RTL))
+	$(call equivalence,$(BUILD)/equivalence/work,$(SYNTH_DIR)/$(DESIGN).v,$(LAYOUT_DIR)/scan_stitch.v,$(RTL))
 	@touch $@
 $(LAYOUT_DIR)/scan_stitch.v $(LAYOUT_DIR)/scan_stitch.def: $(LAYOUT_DIR)/scan_stitch.odb
 equivalence: $(BUILD)/equivalence/passed
@@ -76,9 +119,80 @@ equivalence: $(BUILD)/equivalence/passed
 early: $(LAYOUT_DIR)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/scan_stitch.def
 
+# SRAM ENABLES
+# The quarter-rate run goes twice: the first gives its window, the second
+# counts each macro's enabled and busy cycles over that window.
+BENCH := tb/kediri_doa_tb.sv
+SRAM_ENABLE_DIR := $(BUILD)/sram_enable
+SRAM_ENABLE_SOURCES := $(RTL) $(BENCH) tests/sram_enable_top.sv
+
+sram-enable:
+	@mkdir -p $(SRAM_ENABLE_DIR)
+	$(call simulate,sram_enable_top,$(SRAM_ENABLE_SOURCES),+test=quarter,$(SRAM_ENABLE_DIR)/window.log)
+	window=$$(python3 scripts/bench_log.py window $(SRAM_ENABLE_DIR)/window.log quarter_start_ns quarter_end_ns) || exit 1; \
+	set -- $$window; \
+	$(call simulate,sram_enable_top,$(SRAM_ENABLE_SOURCES),+test=quarter +count_from_ns=$$1 +count_to_ns=$$2,$(SRAM_ENABLE_DIR)/count.log)
+	python3 scripts/sram_enable.py $(SRAM_ENABLE_DIR)/count.log
+
+# POWER RATIOS
+# Each run gives its window on RTL, then runs on the netlist with activity
+# recorded over that window, and the router's timer reports its power. The
+# routed netlist is used once it exists, the stitched placement until then.
+POWER_DIR := $(BUILD)/power
+POWER_STAGE := $(if $(wildcard $(LAYOUT_DIR)/final.v),final,scan_stitch)
+POWER_NETLIST := $(LAYOUT_DIR)/$(POWER_STAGE).v
+POWER_LAYOUT := $(firstword $(wildcard $(LAYOUT_DIR)/$(POWER_STAGE).odb $(LAYOUT_DIR)/$(POWER_STAGE).def)) \
+	$(firstword $(wildcard $(LAYOUT_DIR)/$(POWER_STAGE).typ.spef $(LAYOUT_DIR)/$(POWER_STAGE).spef))
+POWER_TOP := power_activity_top
+power_test_full_load := workload
+power_test_quarter := quarter
+power_test_idle := idle
+power_window_full_load := full_load_start_ns full_load_end_ns
+power_window_quarter := quarter_start_ns quarter_end_ns
+power_window_idle := idle_start_ns idle_end_ns
+
+.PRECIOUS: $(POWER_DIR)/%.window $(POWER_DIR)/%.saif
+
+$(POWER_DIR)/rtl.sha: $(RTL) $(BENCH) tests/$(POWER_TOP).sv tests/cases/detections.hex FORCE
+	$(refresh_hash)
+# The layout files are hashed but not made prerequisites, so that the check
+# judges the layout that exists and never starts the flow.
+$(POWER_DIR)/netlist.sha: FORCE
+	@mkdir -p $(@D) && sha256sum $(POWER_NETLIST) $(POWER_LAYOUT) $(BENCH) tests/$(POWER_TOP).sv > $@.new \
+		&& if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(POWER_DIR)/%.window: $(POWER_DIR)/rtl.sha
+	$(call simulate,$(POWER_TOP),$(RTL) $(BENCH) tests/$(POWER_TOP).sv,+test=$(power_test_$*),$(POWER_DIR)/$*.rtl.log)
+	python3 scripts/bench_log.py window $(POWER_DIR)/$*.rtl.log $(power_window_$*) > $@.new
+	@mv $@.new $@
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/%.window $(POWER_DIR)/netlist.sha
+	set -- $$(cat $<); \
+	$(call record_activity,$(POWER_TOP),$(POWER_NETLIST) $(BENCH) tests/$(POWER_TOP).sv,+test=$(power_test_$*) +activity_to_ns=$$2,$(POWER_DIR)/$*.netlist.log,$@.new,$$1)
+	python3 scripts/bench_log.py stopped $(POWER_DIR)/$*.netlist.log $$(cut -d ' ' -f 2 $<) $(POWER_DIR)/$*.rtl.log
+	@mv $@.new $@
+
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif scripts/power_report.tcl flow/settings.tcl $(FLOW_SDC)
+	STAGE=$(POWER_STAGE) ACTIVITY=$< SCOPE=$(POWER_TOP)/bench/dut REPORT=$@.new WINDOW="$$(cat $(POWER_DIR)/$*.window)" \
+	$(call layout,scripts/power_report.tcl,$(POWER_DIR)/$*.log,$(POWER_NETLIST))
+	@mv $@.new $@
+
+power-ratios: $(POWER_DIR)/full_load.rpt $(POWER_DIR)/quarter.rpt $(POWER_DIR)/idle.rpt
+	python3 scripts/power_ratios.py $(POWER_STAGE) $^
+
+# SIGN-OFF
+# From a clean checkout: the layout to GDS, its views and checks, then the
+# sign-off run, which proves the final netlist equal to the RTL itself.
+# The project's own checks come first, since each keeps its row in the
+# pending list that the sign-off run reads.
+signoff: gds views check-floorplan check-floorplan-final clock-tree $(LAYOUT_DIR)/final_clock_tree.log
+	$(MAKE) -k four-state scan-shift gating sram-enable power-ratios; checks=$$?; \
+	signoff run $(SIGNOFF_CONFIG); verdict=$$?; \
+	test $$checks -eq 0 && test $$verdict -eq 0
+
 # CI
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -86,3 +200,45 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# PROJECT CHECKS
+# Each check prints one verdict line, keeps its own row in the pending list
+# and exits nonzero on a miss or when it can't run.
+.PHONY: four-state scan-shift gating
+CHECKS_DIR ?= $(BUILD)/checks
+PENDING ?= signoff/pending
+CHECK_SECONDS ?= 600
+STDCELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SCAN_NETLIST ?= $(if $(wildcard $(LAYOUT_DIR)/final.v),$(LAYOUT_DIR)/final.v,$(LAYOUT_DIR)/scan_stitch.v)
+SCAN_REPORT ?= $(LAYOUT_DIR)/scan_chains.txt
+SCAN_CHAINS := $(shell sed -n 's/^set scan(chains) *\([0-9]*\).*/\1/p' flow/settings.tcl)
+SHIFT_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk -period *\([0-9.]*\).*/\1/p' constraints/shift.sdc)
+GATING_NETLISTS ?= $(SYNTH_DIR)/$(DESIGN).v $(SCAN_NETLIST)
+GATED_MIN_PCT := 92
+
+# $(call record_check,NAME,LOGS) after the check's commands, with status set
+record_check = python3 scripts/record_check.py --pending $(PENDING) --key $(DESIGN)_$(subst -,_,$(1)) \
+	--check $(1) --status $$status $(2)
+
+four-state:
+	@rm -rf $(CHECKS_DIR)/four_state && mkdir -p $(CHECKS_DIR)/four_state
+	@$(call simulate_check,$(CHECKS_DIR)/four_state,four_state_tb,$(RTL) tests/four_state_tb.sv,rtl,,$(CHECK_SECONDS)); \
+	status=$$?; grep ' ns: unknown ' $(CHECKS_DIR)/four_state/simulation.log; \
+	$(call record_check,four-state,$(CHECKS_DIR)/four_state/simulation.log)
+
+scan-shift:
+	@rm -rf $(CHECKS_DIR)/scan_shift && mkdir -p $(CHECKS_DIR)/scan_shift
+	@python3 scripts/scan_chains.py --liberty $(STDCELL_LIB) --report $(SCAN_REPORT) --chains $(SCAN_CHAINS) \
+		--plusargs $(CHECKS_DIR)/scan_shift/lengths.f $(SCAN_NETLIST) > $(CHECKS_DIR)/scan_shift/chains.log 2>&1 \
+	&& echo +period_ns=$(SHIFT_PERIOD_NS) >> $(CHECKS_DIR)/scan_shift/lengths.f \
+	&& $(call simulate_check,$(CHECKS_DIR)/scan_shift,scan_shift_tb,$(SCAN_NETLIST) tests/scan_shift_tb.sv,gates,\
+		$(CHECKS_DIR)/scan_shift/lengths.f,$(CHECK_SECONDS)); \
+	status=$$?; grep -v "^scan-shift " $(CHECKS_DIR)/scan_shift/chains.log; \
+	$(call record_check,scan-shift,$(CHECKS_DIR)/scan_shift/chains.log $(CHECKS_DIR)/scan_shift/simulation.log)
+
+gating:
+	@rm -rf $(CHECKS_DIR)/gating && mkdir -p $(CHECKS_DIR)/gating
+	@python3 scripts/clock_gating.py --liberty $(STDCELL_LIB) --clocks clk,pclk --minimum $(GATED_MIN_PCT) \
+		--list $(CHECKS_DIR)/gating/ungated.txt $(GATING_NETLISTS) > $(CHECKS_DIR)/gating/gating.log 2>&1; \
+	status=$$?; grep -v '^gating ' $(CHECKS_DIR)/gating/gating.log; \
+	$(call record_check,gating,$(CHECKS_DIR)/gating/gating.log)

@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+import pathlib
+import re
+import sys
+
+import pending
+
+KEY = "kediri_doa_power_ratios"
+LIMITS = {"idle": 0.15, "quarter": 0.40}
+
+ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+"
+                 r"([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+[0-9.]+%$")
+
+
+def fail(message):
+    print(f"power-ratios FAIL: cannot judge, {message}")
+    sys.exit(1)
+
+
+def cell_power(path):
+    """Standard-cell power in watts: the total without macros and pads."""
+    try:
+        lines = pathlib.Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(str(error))
+    groups = {}
+    for line in lines:
+        match = ROW.match(line)
+        if match:
+            groups[match.group(1)] = float(match.group(5))
+    missing = {"Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"} - groups.keys()
+    if missing:
+        fail(f"{path} has no {', '.join(sorted(missing))} row")
+    cells = groups["Total"] - groups["Macro"] - groups["Pad"]
+    if cells <= 0:
+        fail(f"{path} gives {cells} W of standard-cell power")
+    return cells
+
+
+if len(sys.argv) != 5:
+    fail("usage: power_ratios.py STAGE FULL_LOAD_REPORT QUARTER_REPORT IDLE_REPORT")
+stage = sys.argv[1]
+power = {name: cell_power(path) for name, path in zip(("full_load", "quarter", "idle"), sys.argv[2:])}
+
+# JUDGEMENT
+note = "" if stage == "final" else f", estimate on the {stage} netlist (no routed netlist yet)"
+print(f"standard-cell power, typical corner{note}")
+for name in ("full_load", "quarter", "idle"):
+    print(f"  {name:<10}{power[name] * 1e3:9.3f} mW")
+
+figures = []
+misses = []
+for name, limit in LIMITS.items():
+    ratio = power[name] / power["full_load"]
+    figures.append(f"{name} {ratio:.1%} of full load (limit {limit:.0%})")
+    if ratio > limit:
+        misses.append(figures[-1])
+
+if misses:
+    pending.update(KEY, "; ".join(misses) + note)
+    print(f"power-ratios FAIL: {'; '.join(figures)}")
+    sys.exit(1)
+
+pending.update(KEY, None)
+print(f"power-ratios PASS: {'; '.join(figures)}")
