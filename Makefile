@@ -5,6 +5,14 @@ LAYOUT_DIR := $(BUILD)/layout
 RTL ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC := constraints/func.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# --record after a change that moves the main figures
+SIGNOFF_FLAGS ?=
+
+# The kit and the layout platform are installed here unless the machine
+# says otherwise.
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 
 include tools/tools.mk
 
@@ -187,7 +195,7 @@ power-ratios: $(POWER_DIR)/full_load.rpt $(POWER_DIR)/quarter.rpt $(POWER_DIR)/i
 # pending list that the sign-off run reads.
 signoff: gds views check-floorplan check-floorplan-final clock-tree $(LAYOUT_DIR)/final_clock_tree.log
 	$(MAKE) -k four-state scan-shift gating sram-enable power-ratios; checks=$$?; \
-	signoff run $(SIGNOFF_CONFIG); verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); verdict=$$?; \
 	test $$checks -eq 0 && test $$verdict -eq 0
 
 # CI

@@ -326,10 +326,13 @@ Floorplan and clocking
 The outline is a rectangle of 1.4:1 at 52% utilization, counting standard
 cells and macros over the core. The twelve macros take 726,033 um2 (six
 256x48 at 70,850, four 64x64 at 50,489 and two 256x32 at 49,488). With three
-lanes synthesis gives 704,813 um2 of cells. Scan flops and 10% for repair
-and the clock tree bring that to about 892,900 um2, so the core is
-(892,900 + 726,033) / 0.52 = 3.11 mm2, or 2090.4 x 1493.1 um. The outline is
-recomputed from the netlist until RTL freeze and then fixed.
+lanes synthesis gives 704,813 um2 of cells, and scan flops, repair and the
+clock tree bring the routed design to 959,858 um2. The core is therefore
+(959,858 + 726,033) / 0.52 = 3.24 mm2. On whole rows (3.78 um) and sites
+(0.48 um) at 1.4:1 that is 2132.64 x 1523.34 um of core. With 12 um on the
+west and east sides and 34.02 and 32 um below and above for the supply edge
+segments, the die is 2156.64 x 1589.36 um, or 3,427,677 um2. The outline is
+fixed at these values since RTL freeze.
 
 Data flows west to east:
 
@@ -375,6 +378,13 @@ Clock. ``clk`` enters at the southwest corner. A trunk of large buffers
 runs to the root gates, and each unit has a balanced branch below its gate.
 Registers that no gate serves hang on a branch balanced to the leaves, and
 only clock gates sit on the ungated stub.
+
+RTL freeze
+----------
+
+The RTL is frozen with NUM_LANES = 3, as it stands after the first layout
+to GDS. A later change needs a reason from a report, a review or a failing
+test, and goes through the same review as the plan.
 
 Budgets
 -------

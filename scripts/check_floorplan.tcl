@@ -201,6 +201,26 @@ foreach clock {clk pclk} {
 }
 set scan_masters {}
 foreach {plain twin} $scan(swap) { lappend scan_masters $twin }
+# Port buffers, hold buffers and inverter pairs from repair may stand
+# between two links of a chain.
+proc through_buffers {net} {
+    set reached [list $net]
+    set index 0
+    while {$index < [llength $reached]} {
+        foreach term [[lindex $reached $index] getITerms] {
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[$term isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend reached [$output getNet] }
+                }
+            }
+        }
+        incr index
+    }
+    return $reached
+}
+
 set seen [dict create]
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
@@ -209,8 +229,10 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     set last ""
     while {1} {
         set next ""
-        foreach term [$net getITerms] {
-            if {[[$term getMTerm] getName] eq "SCD"} { set next [$term getInst] }
+        foreach reached [through_buffers $net] {
+            foreach term [$reached getITerms] {
+                if {[[$term getMTerm] getName] eq "SCD"} { set next [$term getInst] }
+            }
         }
         if {$next eq ""} break
         if {[dict exists $seen [$next getName]]} { fail "chain $chain passes [$next getName] twice"; break }
@@ -222,7 +244,7 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
         incr length
     }
     set out [$block findBTerm scan_out\[$chain\]]
-    if {$length == 0 || [$out getNet] ne $net} {
+    if {$length == 0 || [$out getNet] ni [through_buffers $net]} {
         fail "chain $chain does not reach scan_out\[$chain\] ($length flops)"
         continue
     }
