@@ -65,7 +65,7 @@ set routing(end_iteration) 64
 # load in hand for it.
 set routing(setup_margin) 0.3
 set routing(hold_margin) 0.05
-set routing(limit_margin) 15             ;# percent of the slew and capacitance limits
+set routing(limit_margin) 25             ;# percent of the slew and capacitance limits
 set routing(antenna_diode) sg13g2_antennanp
 set routing(antenna_margin) 10
 set routing(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -8,4 +8,4 @@ foreach memory $memories {
 read_def $::env(DEF)
 
 # The supply straps cover the core, so they are left out of the picture.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
