@@ -364,12 +364,21 @@ Where requests meet
        ends with PSLVERR. A write that ends with PSLVERR may have landed
        before the reset, whose registers it then clears.
    * - APB access across the end of a core reset
-     - A request that is already raised when the core leaves reset is
-       answered with PSLVERR and has no effect. An access that starts after
-       the bridge has seen the reset end behaves normally.
+     - While the bridge still reads the core in reset, an access ends at
+       once with PSLVERR and raises no request. A request that is already
+       raised when the core leaves reset, or that reaches the core within
+       15 core cycles of it, is answered with PSLVERR and has no effect. An
+       access that starts after the bridge has seen the reset end behaves
+       normally. The 15-cycle window covers a request that the bridge
+       raises up to three pclk cycles after the reset starts, which holds
+       for pclk above about 40 MHz with clk at 137.5 MHz.
    * - APB reset alone
      - The access in flight is abandoned without a response. The core
        side completes it with its original address and data if it had
        already taken the request, and otherwise never sees it. No register
        changes in any other way. After ``presetn`` is released the bridge
-       takes a new access once the core side has finished the old one.
+       answers nothing for 2 pclk cycles, starts nothing for 7, and takes a
+       new access once the core side has finished the old one. This relies
+       on the core using the held values within 5 core cycles of the
+       request falling, against at least 4 pclk cycles before the bridge
+       can load new ones, which holds at the specified clock ratio.

@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Timing is
+setup and hold WNS at the slow corner in the func mode, with placement wire
+estimates before routing and extracted parasitics after it. Area is the
+standard-cell and macro area that the layout tool reports, and cells are
+the synthesized count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 9 7 8 9 7 12 8 16
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Record
+   * - four lanes, first synthesis
+     - trial tree
+     - +0.43
+     - 0
+     - +0.10
+     - 0.10 (placement)
+     -
+     - 1,797,431
+     - 50,327
+     - ``first_synthesis.rst``, ``trial_clock_tree.rst``
+   * - three lanes, placement
+     - detailed placement
+     - +0.83
+     - 0
+     -
+     - 0.099 (placement)
+     -
+     - 1,579,587
+     - 43,419
+     - ``placement.rst``
+   * - three lanes, first route (outline from the estimate)
+     - sign-off
+     - +0.714 (sign-off)
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 1,685,577
+     - 43,419
+     - ``routing.rst``
+   * - frozen outline, 15% routed margin
+     - sign-off (stopped in DRC)
+     - +0.22 (flow)
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 1,689,118
+     - 43,419
+     - ``signoff.rst``
+   * - frozen outline, 25% routed margin
+     - sign-off
+     - +0.253 (sign-off)
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 1,688,786
+     - 43,419
+     - ``signoff.rst``
