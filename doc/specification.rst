@@ -43,22 +43,22 @@ the next detection as soon as its output bank is free.
    * - Covariance
      - ``u_cov``
      - 4 x 9 x 36 = 1,296 complex MACs, forward-backward pass, loading
-     - about 1,500
+     - 1,430
      - 2 x 64x64
    * - Cholesky
      - ``u_chol``
      - 56 complex MACs, 28 scalings, 8 reciprocal square roots
-     - about 1,000
+     - 627
      - 2 x 64x64
    * - Scan lanes
      - ``u_scan``, ``gen_lane[n].u_lane``
      - 256 bins, 28 complex MACs and 8 scalings per bin
-     - about 2,700
+     - 3,179 (3 lanes)
      - 4 x 256x48
    * - Peak search
      - ``u_peak``
      - 256 reads, up to 4 minima, 1 to 4 words
-     - about 270
+     - 265 and a cycle a word
      - 2 x 256x32
 
 Throughput is set by the lanes. With NUM_LANES lanes, bin ``theta`` goes
@@ -66,9 +66,12 @@ to lane ``theta mod NUM_LANES`` and each lane works on two bins at a time,
 interleaved, to hide the latency of its multiplier and rounding steps. The
 throughput goal is the lane rate: the cycles per detection times
 NUM_LANES/4 must not exceed 2,925, which is 47,000 detections a second at
-four lanes. The latency from the last snapshot beat to the first result
-word, with the engine otherwise idle, is the sum of the stages and must not
-exceed 6,500 cycles.
+four lanes. All lanes run in lock step from one 73-cycle schedule that
+issues the 72 operations of a pair of bins, so a scan takes 3,179 cycles at
+three lanes (43,000 detections a second, a lane rate of 2,384). The
+latency from the last snapshot beat to the first result word, with the
+engine otherwise idle, is the sum of the stages and must not exceed 6,500
+cycles. It is 5,510 cycles at three lanes.
 
 NUM_LANES is a parameter (2 to 5, planned 4). It is set after the first
 synthesis to the count nearest 33,000 cells among those that meet the

@@ -5,8 +5,8 @@ radar SoC, in IHP SG13G2 at 137.5 MHz. For each range-Doppler cell that the
 CFAR block detects, it takes four snapshots of 16 virtual channels, builds
 the forward-backward smoothed 8x8 covariance with diagonal loading, factors
 it, scans 256 angle bins on three parallel lanes and returns up to four
-peaks. The block is flat, with 12 SRAM macros and 43,419 standard cells
-after synthesis (53,000 placed with scan, tree and repair). Software sets it
+peaks. The block is flat, with 12 SRAM macros and 43,407 standard cells
+after synthesis (53,949 placed with scan, clock tree and repair). Software sets it
 up over APB.
 
 ![Routed layout](doc/routed.png)
@@ -14,8 +14,8 @@ up over APB.
 ## Targets
 
 All figures come from one run of `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 77bc248 (`runs/signoff.rst`), except where the run
-column names another.
+clean clone with the content of commit 77bc248 (`runs/signoff.rst`). The
+run column names the check or bench run inside it.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -25,7 +25,7 @@ column names another.
 | Hold slack, every mode and corner, extracted | at least 0 | +0.095 ns | sign-off `slack` | met |
 | Clock insertion delay, clk, SRAM pins included | at most 3.0 ns | 2.35 ns slow, 1.48 typ, 0.99 fast | `make clock-tree` on the final layout | met |
 | Clock skew, clk | at most 0.6 ns | 0.285 ns slow, 0.192 typ, 0.141 fast | `make clock-tree` on the final layout | met |
-| Static IR drop at full load (1.25 x full load at 2%) | at most 1.6% | 1.03% (12.4 mV) | sign-off `ir` | met |
+| Static IR drop at full-load power (2% at 1.25 times full load) | at most 1.6% | 1.03% (12.4 mV) | sign-off `ir` | met |
 | Idle standard-cell power | at most 15% of full load | 10.0% | `make power-ratios` | met |
 | Quarter-rate standard-cell power | at most 40% of full load | 32.8% | `make power-ratios` | met |
 | Flops behind clock gates | at least 92% | 97.6% (7,187 of 7,363) | `make gating` | met |
@@ -63,8 +63,8 @@ Closed:
 
 Open, or not checked:
 
-- Metal density and the stricter antenna deck of the closing notes were not
-  run. DRC and LVS treat the SRAM macros as the kit's black boxes.
+- Metal density and a stricter antenna deck, one that counts only drivers
+  joined below the checked metal, were not run. DRC and LVS treat the SRAM macros as the kit's black boxes.
 - Sign-off's `rtl` check rests 480 of 24,992 compare points (bits of the
   lane products) on 20,000 random cycles. Its `equiv` check and the flow's
   two-step equivalence proof are complete.
@@ -95,6 +95,11 @@ The project needs the installed sign-off command `signoff` (configuration in
 the IHP SG13G2 PDK in `$PDK_ROOT` and the layout platform in `$FLOW_HOME`,
 and the tools listed in `tools/README.rst`, which also says which tool runs
 each step.
+
+Generated files are committed with their generators: `tests/cases/` by
+`model/gen_cases.py`, `doc/placed.png` and `doc/routed.png` by
+`make pictures`, and `runs/signoff.csv` by `make signoff
+SIGNOFF_FLAGS=--record`.
 
 ## Hand-off
 
