@@ -1,0 +1,52 @@
+Mutants
+=======
+
+The first mutant run at three lanes (``--only bench,mutants,coverage``)
+caught 25 of 30 mutants over all modules, under the bar of 26, and 19 of 20
+in control logic. The testbench then got three changes, none of them to the
+RTL:
+
+- The backpressure run first sends 4,080 dropped one-beat frames, so every
+  queue slot carries sequence numbers with high bits set and the last
+  detections wrap to 0. This catches a stuck bit of a slot's sequence tag
+  (survivor 24), which came back as 3582 for 4094.
+- The clock-reset run holds the core in reset, makes one read that must
+  end with PSLVERR, releases the reset, and requires the next accesses to be
+  served normally. This catches the bridge's abandon logic with its request
+  term stuck at 1 (survivor 12), which left every later access answered
+  with PSLVERR.
+- The quarter-rate run measures the design's own detection period from a
+  short burst and spaces four detections at four times it.
+
+After them the run caught 27 of 30 and 19 of 20. Four survivors remain,
+each judged to change nothing at the ports under any legal input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no port sees it
+   * - 6
+     - ``u_spectrum_ram0.u_control.bit_q`` loses its reset
+     - The BIST data bit is loaded by every request in the same edge that
+       starts the access, so its start-up value never reaches the macro or
+       the comparator.
+   * - 9
+     - ``queue_valid`` stuck at 1 in ``queue_pop & queue_valid``
+     - The covariance unit pops once per detection and only after starting
+       on a full head slot, so the term is always 1 when ``queue_pop`` is.
+   * - 19
+     - factor bank 0 write data bit 55 inverted
+     - Factor words use bits 31:0. Bits 63:32 go only to an assertion that
+       mutant runs strip, BIST writes through its own data pins, and the
+       factor banks cannot be read over APB.
+   * - 93
+     - the sequencer loads its factor bank pointer outside its idle state
+     - The pointer changes only in the drain phase, after the last factor
+       word has been taken, and holds the right value when the next scan
+       starts.
+
+Each was run by hand in a copy of the RTL with the change applied, and all
+eleven testbench runs passed on it.

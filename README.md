@@ -75,6 +75,8 @@ Open, or not checked:
   far from any peak.
 - The register path's reset windows hold at the specified clock ratio. They
   are timing arguments, not proofs by construction (`doc/interface.rst`).
+- Four mutants survive, each judged to change nothing at the ports
+  (`runs/mutants.rst`).
 - No release run (`signoff run --release`) has been made.
 
 ## Use
