@@ -82,3 +82,9 @@ max = 2925
 [[goal]]
 figure = "bench_latency_cycles"      # last snapshot beat to result, engine otherwise idle
 max = 6500
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"              # fixed at RTL freeze: 1.4:1 core at 52% utilization, die 2156.64 x 1589.36 um
+min = 3427000
+max = 3428500
