@@ -250,3 +250,43 @@ gating:
 		--list $(CHECKS_DIR)/gating/ungated.txt $(GATING_NETLISTS) > $(CHECKS_DIR)/gating/gating.log 2>&1; \
 	status=$$?; grep -v '^gating ' $(CHECKS_DIR)/gating/gating.log; \
 	$(call record_check,gating,$(CHECKS_DIR)/gating/gating.log)
+
+# CLOSURE FIGURES
+# Figures of the routed layout for runs/closure.rst: timing one corner a
+# session, global-route usage in the channels beside the macros, the cells
+# added since synthesis, and the static drop of each rail with the full-load
+# activity when power-ratios has recorded it.
+.PHONY: closure
+CLOSURE_DIR := $(BUILD)/closure
+CLOSURE_ACTIVITY := $(wildcard $(POWER_DIR)/full_load.saif)
+CLOSURE_REPORTS := $(foreach corner,slow fast typ,$(CLOSURE_DIR)/timing_$(corner).rpt) \
+	$(CLOSURE_DIR)/channels.rpt $(CLOSURE_DIR)/cells.rpt $(CLOSURE_DIR)/ir.rpt
+
+$(CLOSURE_DIR)/timing_%.rpt: $(LAYOUT_DIR)/final.odb scripts/closure_timing.tcl flow/settings.tcl $(FLOW_SDC)
+	@mkdir -p $(@D)
+	CORNER=$* REPORT=$@ $(call layout,scripts/closure_timing.tcl,$(CLOSURE_DIR)/timing_$*.log,)
+
+$(CLOSURE_DIR)/channels.rpt: $(LAYOUT_DIR)/global_route.odb scripts/closure_channels.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	STAGE=global_route REPORT=$@ $(call layout,scripts/closure_channels.tcl,$(CLOSURE_DIR)/channels.log,)
+
+$(CLOSURE_DIR)/cells.rpt: $(SYNTH_DIR)/$(DESIGN).v $(LAYOUT_DIR)/final.def scripts/closure_cells.py
+	@mkdir -p $(@D)
+	python3 scripts/closure_cells.py --synth $< --report $@ \
+		$(foreach stage,scan_stitch detail_place cts final,$(stage)=$(LAYOUT_DIR)/$(stage).def)
+
+$(CLOSURE_DIR)/ir/ir.txt: $(LAYOUT_DIR)/final.odb scripts/ir_map.tcl flow/settings.tcl $(CLOSURE_ACTIVITY)
+	@mkdir -p $(@D)
+	OUT=$(@D) ACTIVITY=$(CLOSURE_ACTIVITY) SCOPE=$(POWER_TOP)/bench/dut \
+		$(call layout,scripts/ir_map.tcl,$(CLOSURE_DIR)/ir.log,)
+
+$(CLOSURE_DIR)/ir.rpt: $(CLOSURE_DIR)/ir/ir.txt scripts/ir_map.py
+	cp $< $@.new
+	for rail in vdd vss; do \
+		python3 scripts/ir_map.py --net $$(echo $$rail | tr a-z A-Z) --summary $< --boxes $(CLOSURE_DIR)/ir/boxes.txt \
+			--image $(BUILD)/ir_$$rail.png $(CLOSURE_DIR)/ir/$$rail.csv >> $@.new || exit 1; \
+	done
+	@mv $@.new $@
+
+closure: $(CLOSURE_REPORTS)
+	@cat $^
