@@ -93,6 +93,28 @@ foreach net_name {VDD VSS} {
         error "$net_name grid has connectivity faults, see $out_dir/[string tolower $net_name].faults"
     }
     puts $summary "$net_name: $count sources of [format %.1f $size] um on $grid(strap_layer) at $volts V"
+
+    # The edge segments outside the rows join the pads to the straps, so
+    # each piece of them is listed.
+    set pieces [dict create south {} north {}]
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $grid(edge_layer)} continue
+            if {[$box getDY] != round($grid(edge_width) * $dbu) || [$box getDX] <= [$box getDY]} continue
+            if {[$box yMax] <= [[$block getCoreArea] yMin]} {
+                set side south
+            } elseif {[$box yMin] >= [[$block getCoreArea] yMax]} {
+                set side north
+            } else {
+                continue
+            }
+            dict lappend pieces $side [format "%.1f-%.1f" [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        }
+    }
+    dict for {side spans} $pieces {
+        if {![llength $spans]} { error "$net_name has no $grid(edge_layer) edge segment on the $side edge" }
+        puts $summary "$net_name $side edge segment on $grid(edge_layer), x in um: [lsort -dictionary $spans]"
+    }
 }
 close $boxes
 close $summary
