@@ -69,6 +69,65 @@ add_pdn_connect -grid rotated_banks -layers [list Metal4 $grid(strap_layer)]
 
 pdngen -dont_add_pins
 
+# EDGE SEGMENTS
+# pdngen leaves each edge segment out of the halo of a bank that stands on
+# the core edge. That cut the straps between the steering columns off from
+# every pad but through the Metal1 rails, and the VSS drop there reached 5%.
+# No macro grid has shapes in the margin, so each segment is closed over the
+# whole span of its rail's straps, with a via to each strap that it now
+# crosses.
+foreach net {VDD VSS} {
+    set supply [$block findNet $net]
+    set wire [lindex [$supply getSWires] 0]
+    set straps {}
+    set rows [dict create]
+    set edge_via ""
+    foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+            set in_margin [expr {[$box yMax] <= [$core yMin] || [$box yMin] >= [$core yMax]}]
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$in_margin && $via ne "NULL" && [[$via getBottomLayer] getName] eq $grid(edge_layer)} { set edge_via $via }
+                continue
+            }
+            set layer_name [[$box getTechLayer] getName]
+            if {$layer_name eq $grid(strap_layer) && [$box getDY] > [$box getDX]} {
+                lappend straps [list [$box xMin] [$box xMax]]
+            } elseif {$layer_name eq $grid(edge_layer) && $in_margin} {
+                dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    if {$edge_via eq "" || [dict size $rows] != 2} { error "$net has no edge segment pair with vias to its straps" }
+    set straps [lsort -integer -index 0 $straps]
+    set span_low [lindex $straps 0 0]
+    set span_high [lindex $straps end 1]
+    set edge_layer [[ord::get_db_tech] findLayer $grid(edge_layer)]
+    dict for {row pieces} $rows {
+        lassign $row low high
+        set pieces [lsort -integer -index 0 $pieces]
+        set reach $span_low
+        set gaps {}
+        foreach piece [concat $pieces [list [list $span_high $span_high]]] {
+            lassign $piece start end
+            if {$start > $reach} { lappend gaps [list $reach $start] }
+            set reach [expr {max($reach, $end)}]
+        }
+        foreach gap $gaps {
+            lassign $gap start end
+            odb::dbSBox_create $wire $edge_layer $start $low $end $high STRIPE
+            foreach strap $straps {
+                lassign $strap left right
+                if {$left >= $start && $right <= $end} {
+                    odb::dbSBox_create $wire $edge_via [expr {($left + $right) / 2}] [expr {($low + $high) / 2}] STRIPE
+                }
+            }
+            puts [format "%s edge segment closed from %.2f to %.2f um at y %.2f um" $net \
+                [expr {double($start) / $dbu}] [expr {double($end) / $dbu}] [expr {double($low) / $dbu}]]
+        }
+    }
+}
+
 # LANDING PADS
 # A TopMetal1 pad on the end of each strap pair at 1/6, 1/2 and 5/6 of the
 # width, on the north and the south edge, is the rail's only pin.
