@@ -17,7 +17,7 @@ export PDK_ROOT FLOW_HOME
 include tools/tools.mk
 
 .PHONY: all synth floorplan place detail cts route final gds views pictures signoff early check-floorplan check-floorplan-final clock-tree equivalence ci clean FORCE
-.PHONY: sram-enable power-ratios
+.PHONY: sram-enable power-ratios density
 all: synth place equivalence detail cts check-floorplan clock-tree
 
 # CONTENT HASHES
@@ -70,9 +70,22 @@ $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.sdc: $(LAYOUT_
 $(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.odb
 
 # GDS
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/stream_gds.py tools/tools.mk
+# The routed layout is streamed with the kit's cell and SRAM layouts, and the
+# metal and Activ fill is added to the GDS alone, on the fill datatype.
+FILL_JOBS ?= 8
+$(LAYOUT_DIR)/unfilled.gds: $(LAYOUT_DIR)/final.def scripts/stream_gds.py tools/tools.mk
 	$(call stream,$<,$@)
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/unfilled.gds scripts/fill_gds.py
+	python3 scripts/fill_gds.py --input $< --output $(@:.gds=.new.gds) --summary $(LAYOUT_DIR)/fill.txt \
+		--jobs $(FILL_JOBS) > $(LAYOUT_DIR)/fill.log 2>&1 || { tail -5 $(LAYOUT_DIR)/fill.log; exit 1; }
+	@mv $(@:.gds=.new.gds) $@ && cat $(LAYOUT_DIR)/fill.txt
 gds: $(LAYOUT_DIR)/final.gds
+
+# Density of each layer over the die and its 800 um windows, before and
+# after fill, for the run records.
+density: $(LAYOUT_DIR)/density_unfilled.txt $(LAYOUT_DIR)/density_final.txt
+$(LAYOUT_DIR)/density_%.txt: $(LAYOUT_DIR)/%.gds scripts/density.py
+	python3 scripts/density.py $< --report $@
 
 # HAND-OFF VIEWS
 # Each corner's timing view comes from a session of its own. The slow one
