@@ -17,7 +17,7 @@ export PDK_ROOT FLOW_HOME
 include tools/tools.mk
 
 .PHONY: all synth floorplan place detail cts route final gds views pictures signoff early check-floorplan check-floorplan-final clock-tree equivalence ci clean FORCE
-.PHONY: sram-enable power-ratios
+.PHONY: sram-enable power-ratios clock-tree-final damage
 all: synth place equivalence detail cts check-floorplan clock-tree
 
 # CONTENT HASHES
@@ -92,28 +92,33 @@ $(BUILD)/routed.png: $(LAYOUT_DIR)/final.def scripts/layout_image.tcl
 pictures: $(BUILD)/placed.png $(BUILD)/routed.png
 
 # CHECKS
+# With BUILT_ONLY=1 a layout check judges the saved stage as it is and has no
+# prerequisites, so that it can never start the flow.
+check_inputs = $(if $(BUILT_ONLY),FORCE,$(1))
+
 $(LAYOUT_DIR)/check_floorplan.sha: $(LAYOUT_DIR)/scan_stitch.odb scripts/check_floorplan.tcl flow/settings.tcl FORCE
 	$(refresh_hash)
-$(LAYOUT_DIR)/check_floorplan.log: $(LAYOUT_DIR)/check_floorplan.sha
+$(LAYOUT_DIR)/check_floorplan.log: $(call check_inputs,$(LAYOUT_DIR)/check_floorplan.sha)
 	$(call layout,scripts/check_floorplan.tcl,$@.new,)
 	@mv $@.new $@ && tail -3 $@
 check-floorplan: $(LAYOUT_DIR)/check_floorplan.log
-$(LAYOUT_DIR)/check_floorplan_final.log: $(LAYOUT_DIR)/final.odb scripts/check_floorplan.tcl flow/settings.tcl
+$(LAYOUT_DIR)/check_floorplan_final.log: $(call check_inputs,$(LAYOUT_DIR)/final.odb scripts/check_floorplan.tcl flow/settings.tcl)
 	STAGE=final $(call layout,scripts/check_floorplan.tcl,$@.new,)
 	@mv $@.new $@ && tail -3 $@
 check-floorplan-final: $(LAYOUT_DIR)/check_floorplan_final.log
 
 $(LAYOUT_DIR)/clock_tree.sha: $(LAYOUT_DIR)/cts.odb scripts/clock_tree_report.tcl FORCE
 	$(refresh_hash)
-$(LAYOUT_DIR)/clock_tree.log: $(LAYOUT_DIR)/clock_tree.sha
+$(LAYOUT_DIR)/clock_tree.log: $(call check_inputs,$(LAYOUT_DIR)/clock_tree.sha)
 	$(call layout,scripts/clock_tree_report.tcl,$@.new,)
 	@mv $@.new $@ && tail -4 $@
 clock-tree: $(LAYOUT_DIR)/clock_tree.log
 
 # The routed tree is checked on its extracted parasitics.
-$(LAYOUT_DIR)/final_clock_tree.log: $(LAYOUT_DIR)/final.odb scripts/clock_tree_report.tcl
+$(LAYOUT_DIR)/final_clock_tree.log: $(call check_inputs,$(LAYOUT_DIR)/final.odb scripts/clock_tree_report.tcl)
 	STAGE=final $(call layout,scripts/clock_tree_report.tcl,$@.new,)
 	@mv $@.new $@ && tail -4 $@
+clock-tree-final: $(LAYOUT_DIR)/final_clock_tree.log
 
 $(BUILD)/equivalence/inputs.sha: $(SYNTH_DIR)/$(DESIGN).v $(LAYOUT_DIR)/scan_stitch.v $(RTL) \
 		$(EQUIVALENCE_JOB) $(EQUIVALENCE_NETLIST_JOB) tools/tools.mk FORCE
@@ -250,3 +255,10 @@ gating:
 		--list $(CHECKS_DIR)/gating/ungated.txt $(GATING_NETLISTS) > $(CHECKS_DIR)/gating/gating.log 2>&1; \
 	status=$$?; grep -v '^gating ' $(CHECKS_DIR)/gating/gating.log; \
 	$(call record_check,gating,$(CHECKS_DIR)/gating/gating.log)
+
+# PLANTED FAULTS
+# A fault's build damages a saved stage of a copied build in place, with the
+# script given as DAMAGE.
+damage:
+	@test -f "$(DAMAGE)" || { echo "damage: no script '$(DAMAGE)'"; exit 1; }
+	$(call layout,$(DAMAGE),$(LAYOUT_DIR)/damage.log,)
