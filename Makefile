@@ -252,7 +252,7 @@ scan-shift:
 gating:
 	@rm -rf $(CHECKS_DIR)/gating && mkdir -p $(CHECKS_DIR)/gating
 	@python3 scripts/clock_gating.py --liberty $(STDCELL_LIB) --clocks clk,pclk --minimum $(GATED_MIN_PCT) \
-		--list $(CHECKS_DIR)/gating/ungated.txt $(GATING_NETLISTS) > $(CHECKS_DIR)/gating/gating.log 2>&1; \
+		$(addprefix --rtl ,$(RTL)) --list $(CHECKS_DIR)/gating/ungated.txt $(GATING_NETLISTS) > $(CHECKS_DIR)/gating/gating.log 2>&1; \
 	status=$$?; grep -v '^gating ' $(CHECKS_DIR)/gating/gating.log; \
 	$(call record_check,gating,$(CHECKS_DIR)/gating/gating.log)
 

@@ -1,8 +1,21 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 from gate_netlist import NetlistError, read_liberty, read_netlist, trace_back
+
+
+WRAPPER = re.compile(r'^\s*doa_clock_gate\s+(\w+)\s*\(', re.M)
+
+
+def rtl_wrappers(paths):
+    """Instance names of the clock-gate wrapper in the RTL."""
+    names = set()
+    for path in paths:
+        with open(path) as handle:
+            names.update(WRAPPER.findall(handle.read()))
+    return names
 
 
 def count(path, cells, clocks):
@@ -10,6 +23,7 @@ def count(path, cells, clocks):
     flops = 0
     gated = 0
     ungated = []
+    banks = {}
     problems = []
     for name, (master, pins) in netlist.instances.items():
         cell = cells.get(master)
@@ -25,11 +39,12 @@ def count(path, cells, clocks):
             problems.append(f'{name}: clock is inverted on the way from {where}')
         elif kind == 'gate':
             gated += 1
+            banks[name] = where
         elif kind == 'port' and where in clocks:
             ungated.append(name)
         else:
             problems.append(f'{name}: clock comes from {kind} {where}')
-    return flops, gated, ungated, problems
+    return flops, gated, ungated, banks, problems
 
 
 def main():
@@ -38,12 +53,14 @@ def main():
     parser.add_argument('--clocks', default='clk,pclk')
     parser.add_argument('--minimum', type=float, required=True, help='least gated share, percent')
     parser.add_argument('--list', help='write the ungated flops here')
+    parser.add_argument('--rtl', action='append', default=[], help='RTL file whose clock-gate wrappers must keep a gate')
     parser.add_argument('netlists', nargs='+')
     arguments = parser.parse_args()
     clocks = arguments.clocks.split(',')
 
     try:
         cells = read_liberty(arguments.liberty)
+        wrappers = rtl_wrappers(arguments.rtl)
         results = []
         for path in arguments.netlists:
             results.append((path, *count(path, cells, clocks)))
@@ -52,10 +69,13 @@ def main():
         return 1
 
     # FIGURES
-    failed = False
+    if arguments.rtl and not wrappers:
+        print('gating FAIL: not run: no clock-gate wrapper in the RTL')
+        return 1
+    misses = []
     figures = []
     listing = []
-    for path, flops, gated, ungated, problems in results:
+    for path, flops, gated, ungated, banks, problems in results:
         for problem in problems[:10]:
             print(f'{path}: {problem}')
         if problems:
@@ -69,15 +89,33 @@ def main():
         figures.append(f'{share:.2f}% ({gated}/{flops}) in {path}')
         listing += [f'{path} {name}' for name in sorted(ungated)]
         if share < arguments.minimum:
-            failed = True
+            misses.append(f'{share:.2f}% gated in {path}, below {arguments.minimum:g}%')
+
+        # Every wrapper of the RTL keeps a gate with flops behind it.
+        kept = {gate.split('.')[-2] for gate in banks.values() if '.' in gate}
+        for wrapper in sorted(wrappers - kept):
+            misses.append(f'clock-gate wrapper {wrapper} of the RTL clocks no flop through a gate in {path}')
+
+    # Each flop keeps the gate that synthesis put it behind, so that one
+    # ungated bank is seen however small it is.
+    first_path, first_banks = results[0][0], results[0][4]
+    for path, _, _, _, banks, _ in results[1:]:
+        moved = sorted(name for name, gate in first_banks.items() if banks.get(name) != gate)
+        if moved:
+            gates = sorted({first_banks[name] for name in moved})
+            misses.append(f'{len(moved)} flops behind {", ".join(gates[:3])} in {first_path} '
+                          f'have lost that gate in {path}')
+    for miss in misses:
+        print(miss)
 
     if arguments.list:
         with open(arguments.list, 'w') as handle:
             handle.write('\n'.join(listing) + '\n')
-    verdict = 'FAIL' if failed else 'PASS'
-    cause = f', below {arguments.minimum:g}%' if failed else ''
-    print(f'gating {verdict}: {"; ".join(figures)}{cause}')
-    return 1 if failed else 0
+    if misses:
+        print(f'gating FAIL: {misses[0]}')
+        return 1
+    print(f'gating PASS: {"; ".join(figures)}')
+    return 0
 
 
 if __name__ == '__main__':
