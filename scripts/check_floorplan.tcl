@@ -222,6 +222,7 @@ proc through_buffers {net} {
 }
 
 set seen [dict create]
+set lengths [dict create]
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
     set wanted [expr {$chain == $scan(pclk_chain) ? "pclk" : "clk"}]
@@ -256,7 +257,21 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
             fail "chain $chain ends on [$last getName], a synchronizer's first stage"
         }
     }
+    dict set lengths $chain $length
     pass "chain $chain: $length flops on $wanted"
+}
+
+# Shift time follows the longest chain, and stitching cuts the clk flops
+# into chains of equal count, so no clk chain may pass their mean by 1%.
+set core_flops 0
+dict for {chain length} $lengths {
+    if {$chain != $scan(pclk_chain)} { incr core_flops $length }
+}
+set longest [expr {int(ceil(1.01 * $core_flops / ($scan(chains) - 1)))}]
+dict for {chain length} $lengths {
+    if {$chain != $scan(pclk_chain) && $length > $longest} {
+        fail "chain $chain has $length flops, over the $longest that even chains allow"
+    }
 }
 set unchained 0
 foreach inst $cells {
@@ -265,6 +280,6 @@ foreach inst $cells {
 if {$unchained} { fail "$unchained scan flops are on no chain" }
 
 if {[llength $failures]} {
-    error "floorplan check: [llength $failures] failures"
+    error "floorplan check: [llength $failures] failures, first: [lindex $failures 0]"
 }
 puts "floorplan check: passed"
