@@ -37,7 +37,7 @@ if {![llength $sinks]} { error "no clock sinks of clk" }
 # LATENCY BY CORNER
 # A sink's latency is the middle of its early and late arrivals of the
 # rising edge.
-set missed 0
+set misses {}
 foreach name $report_corners {
     set latencies {}
     foreach pin $sinks {
@@ -61,7 +61,12 @@ foreach name $report_corners {
     puts [format "%-4s earliest sink   %.3f ns at %s" $name $shortest $first_pin]
     puts [format "%-4s SRAM clock pins %.3f to %.3f ns" $name $memory_low $memory_high]
     puts [format "%-4s skew            %.3f ns (limit %.1f)" $name $skew $cts(skew_limit)]
-    if {$longest > $cts(insertion_limit) || $skew > $cts(skew_limit)} { incr missed }
+    if {$longest > $cts(insertion_limit)} {
+        lappend misses [format "insertion delay %.3f ns at %s over %.1f" $longest $name $cts(insertion_limit)]
+    }
+    if {$skew > $cts(skew_limit)} {
+        lappend misses [format "skew %.3f ns at %s over %.1f" $skew $name $cts(skew_limit)]
+    }
 }
 
 # STRUCTURE
@@ -102,10 +107,10 @@ puts [format "stub: root gates %d to %d buffers deep, free registers %d to %d" \
     [tcl::mathfunc::min {*}$register_depths] [tcl::mathfunc::max {*}$register_depths]]
 if {[llength $mixed]} {
     puts "stub: [llength $mixed] nets feed gates and registers together, such as [lindex $mixed 0]"
-    incr missed
+    lappend misses "[llength $mixed] nets feed gates and registers together"
 }
 
-if {$missed} {
-    error "clock tree misses its limits or its structure"
+if {[llength $misses]} {
+    error "clock tree misses its limits or its structure: [join $misses {; }]"
 }
 puts "clock tree: passed at every corner"
