@@ -12,7 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import doa_model as model
 import gen_cases
 
-CASE_FILES = ("steering.hex", "config.hex", "detections.hex", "expected.hex", "count.hex", "scenes.txt")
+CASE_FILES = ("steering.hex", "config.hex", "detections.hex", "expected.hex", "spectrum.hex", "count.hex",
+              "scenes.txt")
 
 # ACCURACY AGAINST THE FLOATING REFERENCE
 BIN_TOLERANCE = 1
@@ -51,10 +52,12 @@ def load_cases(folder):
     loading, threshold = model.read_hex(os.path.join(folder, "config.hex"))
     beats = model.read_hex(os.path.join(folder, "detections.hex"))
     expected = model.read_hex(os.path.join(folder, "expected.hex"))
+    spectra = model.read_hex(os.path.join(folder, "spectrum.hex"))
     count = model.read_hex(os.path.join(folder, "count.hex"))[0]
-    if len(table) != 1024 or len(beats) != 32 * count or len(expected) != 5 * count:
+    if (len(table) != 1024 or len(beats) != 32 * count or len(expected) != 5 * count
+            or len(spectra) != model.NUM_BINS * count):
         raise ValueError("case files have the wrong number of lines")
-    return table, loading, threshold, beats, expected, count
+    return table, loading, threshold, beats, expected, spectra, count
 
 
 # FIXED POINT AGAINST FLOAT
@@ -94,7 +97,7 @@ def compare_scene(index, result, reference, threshold):
 
 
 def check_cases(folder):
-    table, loading, threshold, beats, expected, count = load_cases(folder)
+    table, loading, threshold, beats, expected, spectra, count = load_cases(folder)
     vectors = model.steering_vectors(table)
     kinds = set()
     peak_counts = set()
@@ -107,6 +110,12 @@ def check_cases(folder):
         block = expected[5 * index:5 * index + 5]
         if block[0] != len(words) or block[1:1 + len(words)] != words or any(block[1 + len(words):]):
             fail("detection %d: expected.hex does not match the model" % index)
+        # Every bin is held, since the result words show only the peaks.
+        committed = spectra[model.NUM_BINS * index:model.NUM_BINS * (index + 1)]
+        wrong = [b for b in range(model.NUM_BINS) if committed[b] != result["spectrum"][b]]
+        if wrong:
+            fail("detection %d: spectrum.hex does not match the model in %d bins, first bin %d (%08x, model %08x)"
+                 % (index, len(wrong), wrong[0], committed[wrong[0]], result["spectrum"][wrong[0]]))
         reference = model.reference_spectrum(result["covariance"], vectors)
         kinds.add(compare_scene(index, result, reference, threshold))
         peak_counts.add(len(result["peaks"]))

@@ -172,6 +172,7 @@ def generate(folder):
 
     detections = []
     expected = []
+    spectra = []
     lines = []
     for index, (name, snapshots) in enumerate(cases):
         beats = model.pack_beats(snapshots)
@@ -179,6 +180,7 @@ def generate(folder):
         check_margins(name, result)
         words = result["results"]
         detections.extend(beats)
+        spectra.extend(result["spectrum"])
         expected.append(len(words))
         expected.extend(words + [0] * (model.MAX_PEAKS - len(words)))
         notes = ["peak bins " + ", ".join("%d" % b for b in result["peaks"]) if result["peaks"] else "no peak",
@@ -193,6 +195,7 @@ def generate(folder):
     write_hex(os.path.join(folder, "config.hex"), [LOADING, THRESHOLD], 8)
     write_hex(os.path.join(folder, "detections.hex"), detections, 12)
     write_hex(os.path.join(folder, "expected.hex"), expected, 16)
+    write_hex(os.path.join(folder, "spectrum.hex"), spectra, 8)
     write_hex(os.path.join(folder, "count.hex"), [len(cases)], 8)
     with open(os.path.join(folder, "scenes.txt"), "w") as handle:
         handle.write("# " + HEADER + "\n")
