@@ -1,4 +1,4 @@
-include = "signoff/kediri_doa.limits.toml"
+include = ["signoff/kediri_doa.limits.toml", "signoff/faults.toml"]
 design = "design.json"
 
 [files]
