@@ -1,0 +1,188 @@
+Planted faults
+==============
+
+The project's own checks (four-state reset, scan shift, clock gating, SRAM
+enables, power ratios, the clock tree, the floorplan and scan chains, and
+the bit-exact model) had passed on the signed-off build, but none had been
+seen to fail on a bad input. Sign-off's ``faults`` check plants each
+``[[fault]]`` of ``signoff/faults.toml`` in a copy of the project and its
+build, runs the named command on a clean copy and then on the damaged one,
+and passes the fault only if the command passes on the first, fails on the
+second and prints the expected message.
+
+The layout was built with ``make final views gds pictures THREADS=4`` from
+commit 09d6765 on main, whose RTL, constraints and flow are those of the
+signed-off commit 77bc248. The later commits on this branch change checks,
+scripts and generated cases, and none of the RTL, constraints or flow.
+Every own check passed on that build with the checks of commit 46d858f, at
+which the runs below were made. Each fault is a patch for ``patch -p1`` or
+a script in ``tests/faults``. Faults on the routed database go through
+``make damage``, and the layout checks run with ``BUILT_ONLY=1``, so that
+no fault command can start the flow or synthesis in its copy.
+
+Results
+-------
+
+All figures come from ``signoff run signoff/kediri_doa.toml --only faults
+-j 4`` (10 of 10 caught, 32 s in all), except the power-ratio fault, which
+runs only at a release and is given from the run described under Release
+fault. The time is from the patch or build to the end of the command, and
+leaves out the copy and the clean run. Every message is the check's own
+verdict or error line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 11 28 35 6 6
+
+   * - Fault
+     - Check
+     - Planted
+     - Message seen
+     - Time
+     - Runs
+   * - ``pready_no_reset``
+     - four-state
+     - In the RTL, the bridge's ``pready_q`` loses its asynchronous reset
+     - ``four-state FAIL: 554 of 554 samples unknown (pready)``
+     - 0.5 s
+     - every sign-off
+   * - ``scan_link_skipped``
+     - scan-shift
+     - In the final netlist, the scan input of one flop of chain 3 takes
+       the net of the flop before it, so one flop leaves the chain
+     - ``scan-shift FAIL: chain 3 has 1038 flops in the netlist and 1039
+       in the report``
+     - 5.0 s
+     - every sign-off
+   * - ``bank_ungated``
+     - gating
+     - In the final netlist, the gate ``u_intake.u_root_gate`` is replaced
+       by a buffer, so 98 flops run on the free clock
+     - ``gating FAIL: 98 flops behind u_intake.u_root_gate.u_cell in
+       ... kediri_doa.v have lost that gate in ... final.v``
+     - 7.4 s
+     - every sign-off
+   * - ``spectrum_enable_held``
+     - sram-enable
+     - In the RTL, the 256x32 wrapper ties ``A_MEN`` high (both spectrum
+       banks)
+     - ``sram-enable FAIL: 2 of 12 macros enabled beyond busy x 1.02``
+     - 6.2 s
+     - every sign-off
+   * - ``lane_gates_held_open``
+     - power-ratios
+     - In the final netlist, the enables of the three lanes' root gates
+       are tied high
+     - ``power-ratios FAIL: idle 23.5% of full load (limit 15%); quarter
+       43.0% of full load (limit 40%)``
+     - 5 min 3 s
+     - release only
+   * - ``leaf_clock_delay``
+     - clock tree, routed
+     - In the final database, one ``sg13g2_dlygate4sd3_1`` in front of the
+       clock pin of ``gen_lane[0].u_lane.acc_im[0]``
+     - ``clock tree misses its limits or its structure: skew 0.752 ns at
+       slow over 0.6``
+     - 9.1 s
+     - every sign-off
+   * - ``pin_wrong_side``
+     - floorplan, final
+     - In the final database, ``snap_valid`` moved from the west edge to
+       the south edge
+     - ``port snap_valid is on the bottom edge, not left``
+     - 2.0 s
+     - every sign-off
+   * - ``turned_macro``
+     - floorplan, final
+     - In the final database, ``u_cov_ram0`` turned to R180 in its own
+       footprint
+     - ``u_cov_ram0.u_macro is cov0 and stands R180, not R0``
+     - 2.0 s
+     - every sign-off
+   * - ``long_scan_chain``
+     - floorplan, final
+     - In the final database, the first 40 flops of chain 1 moved to the
+       head of chain 0
+     - ``chain 0 has 1078 flops, over the 1050 that even chains allow``
+     - 1.9 s
+     - every sign-off
+   * - ``model_bin_lsb``
+     - model
+     - In the model, the spectrum word of bin 37 is one LSB high
+     - ``spectrum.hex does not match the model`` (nine detections, and
+       ``spectrum.hex differs from a fresh generation``)
+     - 0.6 s
+     - every sign-off
+   * - ``case_bin_lsb``
+     - model
+     - In the committed cases, bin 37 of detection 0 in ``spectrum.hex``
+       is one LSB high
+     - ``detection 0: spectrum.hex does not match the model in 1 bins,
+       first bin 37``
+     - 0.5 s
+     - every sign-off
+
+Checks that had to be fixed
+---------------------------
+
+Three checks passed on their fault at first, and each was fixed at its
+cause while the fault was kept as it is.
+
+- Gating judged only the gated share against 92%. With the intake's root
+  gate replaced by a buffer the routed netlist still had 96.28% gated, and
+  the check passed. It now also holds every flop of the routed netlist to
+  the gate that synthesis put it behind, and requires each clock-gate
+  wrapper named in the RTL to clock flops through a gate in each netlist.
+  The first rule also catches an inner gate replaced by a buffer, whose
+  flops fall back to the root gate (56 flops behind ``u_cov.u_acc_gate``,
+  in a scratch copy). The second was seen to fail on an extra wrapper
+  name.
+- The floorplan check traced the chains but judged no length. Stitching
+  cuts the clk flops into seven chains of equal count, and shift time
+  follows the longest, so a clk chain more than 1% over their mean now
+  fails. That allows 1,050 flops, against 1,040 in the longest chain of
+  the signed-off layout.
+- The model check compared the result words, which hold the folded D of
+  the peak bins only, and the floating reference, which is far coarser
+  than one LSB. The check before the fix passed the model with bin 37
+  one LSB high. The generator now writes every detection's 256
+  spectrum words to ``tests/cases/spectrum.hex``, which the regeneration
+  compares, and the case check compares the model with it bin by bin.
+  The other case files came out unchanged.
+
+The floorplan and clock-tree checks end in an error whose line is the only
+one that make prints. That line now names the first failure, or each
+missed limit with its corner, so that the message seen above is the
+check's own.
+
+Release fault
+-------------
+
+Sign-off refuses ``--release`` together with ``--only`` ("a release runs
+every check: drop --only"), so the release-only fault has not run inside a
+release. It was run through ``signoff run ... --only faults -j 4`` with a
+configuration kept outside the repository that lists this fault alone,
+without ``release``. That run caught it in 5 min 3 s (306 s for the check),
+and a first run in a scratch copy took 7 min 25 s. Full-load power stayed
+at 45.5 mW and idle rose from 4.5 to 10.7 mW, so the fault stays marked
+for a release.
+
+Holding the scan sequencer's gate open was tried first. The full-load
+netlist run then failed the testbench (detection 0 gave unknown result
+words), which is no catch, so the lanes' gates were taken. Fewer than
+three lanes were not tried.
+
+What stays unchecked
+--------------------
+
+- The scan-shift fault is caught by the comparison of the traced chains
+  with the layout's chain listing, before the shift simulation starts, so
+  no fault here reaches that simulation.
+- The clock-tree and floorplan faults are planted in the routed database
+  only. The placed stages run the same scripts but were not damaged.
+- ``spectrum.hex`` holds the model to its own output at the time of the
+  signed-off RTL. The testbench compares the result words, not the
+  spectrum banks, so the RTL is not held to it bin by bin.
+- The RTL wrapper rule of the gating check matches wrapper names, not
+  module paths, so a name used in several modules (such as
+  ``u_root_gate``) is met by any one of them.
