@@ -29,7 +29,7 @@ command = "make sram-enable"
 says = "sram-enable FAIL: 2 of 12 macros enabled beyond busy"
 
 # POWER RATIOS
-# The three netlist runs take about seven minutes, so this one waits for a
+# The three netlist runs take five to seven minutes, so this one waits for a
 # release. The sequencer's own gate held open instead stops the full-load
 # run with wrong results, which is no catch.
 [[fault]]
