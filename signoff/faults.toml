@@ -40,7 +40,7 @@ says = "power-ratios FAIL: idle"
 needs = ["build/kediri_doa/layout/final.v", "build/kediri_doa/layout/final.odb", "build/kediri_doa/layout/final.typ.spef"]
 release = true
 
-# ROUTED CLOCK TREE
+# CLOCK TREE, ROUTED AND PLACED
 [[fault]]
 name = "leaf_clock_delay"
 build = "make damage DAMAGE=tests/faults/leaf_clock_delay.tcl THREADS=4"
@@ -48,6 +48,13 @@ command = "make clock-tree-final BUILT_ONLY=1 THREADS=4"
 says = "clock tree misses its limits or its structure: skew"
 needs = ["build/kediri_doa/layout/final.odb", "build/kediri_doa/layout/final.slow.spef",
          "build/kediri_doa/layout/final.typ.spef", "build/kediri_doa/layout/final.fast.spef"]
+
+[[fault]]
+name = "leaf_clock_delay_placed"
+build = "STAGE=cts make damage DAMAGE=tests/faults/leaf_clock_delay.tcl THREADS=4"
+command = "make clock-tree BUILT_ONLY=1 THREADS=4"
+says = "clock tree misses its limits or its structure: skew"
+needs = ["build/kediri_doa/layout/cts.odb"]
 
 # FLOORPLAN AND SCAN CHAINS OF THE ROUTED LAYOUT
 [[fault]]
@@ -70,6 +77,14 @@ build = "make damage DAMAGE=tests/faults/long_scan_chain.tcl THREADS=4"
 command = "make check-floorplan-final BUILT_ONLY=1 THREADS=4"
 says = "chain 0 has 1078 flops, over the 1050 that even chains allow"
 needs = ["build/kediri_doa/layout/final.odb"]
+
+# FLOORPLAN AND SCAN CHAINS OF THE STITCHED PLACEMENT
+[[fault]]
+name = "long_scan_chain_placed"
+build = "STAGE=scan_stitch make damage DAMAGE=tests/faults/long_scan_chain.tcl THREADS=4"
+command = "make check-floorplan BUILT_ONLY=1 THREADS=4"
+says = "chain 0 has 1078 flops, over the 1050 that even chains allow"
+needs = ["build/kediri_doa/layout/scan_stitch.odb"]
 
 # BIT-EXACT MODEL
 [[fault]]

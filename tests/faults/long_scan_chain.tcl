@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 read_libraries
-read_db $build/final.odb
+read_db $build/$stage.odb
 set block [ord::get_db_block]
 set moved 40
 
@@ -41,5 +42,5 @@ foreach {term net} [list $first_of_1 $input_0 $first_of_0 $after_moved $rest_of_
     $term connect $net
 }
 
-write_db $build/final.odb
+write_db $build/$stage.odb
 puts "planted: $moved flops from the head of chain 1 lead chain 0"

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 read_libraries
-read_db $build/final.odb
+read_db $build/$stage.odb
 set block [ord::get_db_block]
 
 # Move snap_valid from the west edge to the south edge, on the layer and in
@@ -17,5 +18,5 @@ set pin [odb::dbBPin_create $term]
 odb::dbBox_create $pin [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]
 $pin setPlacementStatus PLACED
 
-write_db $build/final.odb
+write_db $build/$stage.odb
 puts "planted: snap_valid on the south edge"

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 read_libraries
-read_db $build/final.odb
+read_db $build/$stage.odb
 set block [ord::get_db_block]
 
 # Turn the upper covariance bank half a turn in its own footprint.
@@ -15,5 +16,5 @@ $inst setOrient R180
 $inst setLocation $x $y
 $inst setPlacementStatus $status
 
-write_db $build/final.odb
+write_db $build/$stage.odb
 puts "planted: [$inst getName] turned to [$inst getOrient] at [$inst getLocation]"
