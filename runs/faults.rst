@@ -14,17 +14,17 @@ The layout was built with ``make final views gds pictures THREADS=4`` from
 commit 09d6765 on main, whose RTL, constraints and flow are those of the
 signed-off commit 77bc248. The later commits on this branch change checks,
 scripts and generated cases, and none of the RTL, constraints or flow.
-Every own check passed on that build with the checks of commit 46d858f, at
-which the runs below were made. Each fault is a patch for ``patch -p1`` or
-a script in ``tests/faults``. Faults on the routed database go through
-``make damage``, and the layout checks run with ``BUILT_ONLY=1``, so that
-no fault command can start the flow or synthesis in its copy.
+Every own check passed on that build with the checks of commit b17398e, at
+which the faults run below was made. Each fault is a patch for ``patch
+-p1`` or a script in ``tests/faults``. Faults on a saved layout database go
+through ``make damage``, and the layout checks run with ``BUILT_ONLY=1``,
+so that no fault command can start the flow or synthesis in its copy.
 
 Results
 -------
 
 All figures come from ``signoff run signoff/kediri_doa.toml --only faults
--j 4`` (10 of 10 caught, 32 s in all), except the power-ratio fault, which
+-j 4`` (12 of 12 caught, 45 s in all), except the power-ratio fault, which
 runs only at a release and is given from the run described under Release
 fault. The time is from the patch or build to the end of the command, and
 leaves out the copy and the clean run. Every message is the check's own
@@ -44,7 +44,7 @@ verdict or error line.
      - four-state
      - In the RTL, the bridge's ``pready_q`` loses its asynchronous reset
      - ``four-state FAIL: 554 of 554 samples unknown (pready)``
-     - 0.5 s
+     - 0.6 s
      - every sign-off
    * - ``scan_link_skipped``
      - scan-shift
@@ -52,7 +52,7 @@ verdict or error line.
        the net of the flop before it, so one flop leaves the chain
      - ``scan-shift FAIL: chain 3 has 1038 flops in the netlist and 1039
        in the report``
-     - 5.0 s
+     - 5.9 s
      - every sign-off
    * - ``bank_ungated``
      - gating
@@ -60,14 +60,14 @@ verdict or error line.
        by a buffer, so 98 flops run on the free clock
      - ``gating FAIL: 98 flops behind u_intake.u_root_gate.u_cell in
        ... kediri_doa.v have lost that gate in ... final.v``
-     - 7.4 s
+     - 7.9 s
      - every sign-off
    * - ``spectrum_enable_held``
      - sram-enable
      - In the RTL, the 256x32 wrapper ties ``A_MEN`` high (both spectrum
        banks)
      - ``sram-enable FAIL: 2 of 12 macros enabled beyond busy x 1.02``
-     - 6.2 s
+     - 6.3 s
      - every sign-off
    * - ``lane_gates_held_open``
      - power-ratios
@@ -83,14 +83,21 @@ verdict or error line.
        clock pin of ``gen_lane[0].u_lane.acc_im[0]``
      - ``clock tree misses its limits or its structure: skew 0.752 ns at
        slow over 0.6``
-     - 9.1 s
+     - 11.4 s
+     - every sign-off
+   * - ``leaf_clock_delay_placed``
+     - clock tree, placed
+     - The same delay cell in the database after the tree is built
+     - ``clock tree misses its limits or its structure: skew 0.724 ns at
+       slow over 0.6``
+     - 6.9 s
      - every sign-off
    * - ``pin_wrong_side``
      - floorplan, final
      - In the final database, ``snap_valid`` moved from the west edge to
        the south edge
      - ``port snap_valid is on the bottom edge, not left``
-     - 2.0 s
+     - 1.9 s
      - every sign-off
    * - ``turned_macro``
      - floorplan, final
@@ -104,14 +111,20 @@ verdict or error line.
      - In the final database, the first 40 flops of chain 1 moved to the
        head of chain 0
      - ``chain 0 has 1078 flops, over the 1050 that even chains allow``
-     - 1.9 s
+     - 1.3 s
+     - every sign-off
+   * - ``long_scan_chain_placed``
+     - floorplan, placed
+     - The same 40 flops moved in the stitched placement
+     - ``chain 0 has 1078 flops, over the 1050 that even chains allow``
+     - 0.8 s
      - every sign-off
    * - ``model_bin_lsb``
      - model
      - In the model, the spectrum word of bin 37 is one LSB high
      - ``spectrum.hex does not match the model`` (nine detections, and
        ``spectrum.hex differs from a fresh generation``)
-     - 0.6 s
+     - 0.7 s
      - every sign-off
    * - ``case_bin_lsb``
      - model
@@ -119,7 +132,7 @@ verdict or error line.
        is one LSB high
      - ``detection 0: spectrum.hex does not match the model in 1 bins,
        first bin 37``
-     - 0.5 s
+     - 0.7 s
      - every sign-off
 
 Checks that had to be fixed
@@ -178,8 +191,8 @@ What stays unchecked
 - The scan-shift fault is caught by the comparison of the traced chains
   with the layout's chain listing, before the shift simulation starts, so
   no fault here reaches that simulation.
-- The clock-tree and floorplan faults are planted in the routed database
-  only. The placed stages run the same scripts but were not damaged.
+- A wrong pin side and a turned macro are planted in the routed database
+  only, and a long chain and a delayed leaf in both forms of their check.
 - ``spectrum.hex`` holds the model to its own output at the time of the
   signed-off RTL. The testbench compares the result words, not the
   spectrum banks, so the RTL is not held to it bin by bin.
