@@ -177,8 +177,8 @@ release. It was run through ``signoff run ... --only faults -j 4`` with a
 configuration kept outside the repository that lists this fault alone,
 without ``release``. That run caught it in 5 min 3 s (306 s for the check),
 and a first run in a scratch copy took 7 min 25 s. Full-load power stayed
-at 45.5 mW and idle rose from 4.5 to 10.7 mW, so the fault stays marked
-for a release.
+at 45.5 mW and idle rose from 4.5 to 10.7 mW. At five to seven minutes
+the fault stays marked for a release.
 
 Holding the scan sequencer's gate open was tried first. The full-load
 netlist run then failed the testbench (detection 0 gave unknown result
