@@ -17,7 +17,7 @@ export PDK_ROOT FLOW_HOME
 include tools/tools.mk
 
 .PHONY: all synth floorplan place detail cts route final gds views pictures signoff early check-floorplan check-floorplan-final clock-tree equivalence ci clean FORCE
-.PHONY: sram-enable power-ratios
+.PHONY: sram-enable power-ratios handoff
 all: synth place equivalence detail cts check-floorplan clock-tree
 
 # CONTENT HASHES
@@ -187,6 +187,25 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif scripts/power_report.tcl flow/settings.t
 
 power-ratios: $(POWER_DIR)/full_load.rpt $(POWER_DIR)/quarter.rpt $(POWER_DIR)/idle.rpt
 	python3 scripts/power_ratios.py $(POWER_STAGE) $^
+
+# HAND-OFF
+# One folder of the views that chip integration takes, with their checksums.
+# The power reports pick their netlist when make starts, so they are made by
+# a second make once the routed netlist exists.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_FILES := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
+	$(foreach corner,$(CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef $(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
+	$(VIEW_DIR)/$(DESIGN).lef $(foreach mode,func shift mbist,constraints/$(mode).sdc) \
+	$(foreach run,full_load quarter idle,$(POWER_DIR)/$(run).rpt)
+
+handoff: gds views
+	$(MAKE) power-ratios
+	@for report in $(filter %.rpt,$(HANDOFF_FILES)); do \
+		grep -q '^design $(DESIGN), netlist final,' $$report || { echo "$$report is not from the routed netlist"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && cat SHA256SUMS
 
 # SIGN-OFF
 # From a clean checkout: the layout to GDS, its views and checks, then the
