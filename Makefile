@@ -17,7 +17,7 @@ export PDK_ROOT FLOW_HOME
 include tools/tools.mk
 
 .PHONY: all synth floorplan place detail cts route final gds views pictures signoff early check-floorplan check-floorplan-final clock-tree equivalence ci clean FORCE
-.PHONY: sram-enable power-ratios handoff
+.PHONY: sram-enable power-ratios handoff handoff-open
 all: synth place equivalence detail cts check-floorplan clock-tree
 
 # CONTENT HASHES
@@ -206,6 +206,15 @@ handoff: gds views
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && cat SHA256SUMS
+
+# The views opened once as the SoC opens them: the abstract and the slow
+# view in an empty top, and the GDS against the abstract.
+PYTHON_EXE ?= python3
+handoff-open: handoff
+	cd $(HANDOFF_DIR) && sha256sum --check --quiet SHA256SUMS
+	HANDOFF=$(HANDOFF_DIR) WORK=$(BUILD)/handoff_open $(call layout,scripts/handoff_top.tcl,$(BUILD)/handoff_open.log,)
+	@sed -n '/^placed u_block/,/^Startpoint/p' $(BUILD)/handoff_open.log | grep -v '^Startpoint'
+	$(PYTHON_EXE) scripts/gds_pins.py --map $(PLATFORM_DIR)/sg13g2.map $(HANDOFF_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).lef
 
 # SIGN-OFF
 # From a clean checkout: the layout to GDS, its views and checks, then the
