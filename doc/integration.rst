@@ -1,0 +1,692 @@
+Kediri-DOA integration
+======================
+
+Kediri-DOA goes into the radar SoC as a hard macro in IHP SG13G2. It takes
+the CFAR block's snapshots on ``clk`` (137.5 MHz), returns angle peaks to
+the point-cloud buffer on the same clock, and is set up over APB on
+``pclk`` (50 MHz, asynchronous). Its function, ports and registers are in
+the Kediri-DOA specification and the Kediri-DOA interface description.
+These notes give what chip integration needs to place, power, clock, time
+and test it. ``make handoff`` collects every view into
+``build/kediri_doa/handoff/`` with a list of SHA-256 checksums.
+
+The figures come from three records. Sign-off figures are those of
+"Sign-off on the frozen outline", one ``make signoff`` run on the content of
+commit 77bc248, which also gives the clock-tree figures of the README's
+targets table. Power figures are from "Power on the routed netlist", and the
+figures seen from the SoC's side from "Hand-off views, first look". The
+layout behind the last two was rebuilt from the same inputs as the signed-off
+one.
+
+Abstract
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 2156.64 x 1589.36 um (3,427,677 um2), origin at the lower left
+       corner (0, 0)
+   * - Core
+     - 2132.64 x 1523.34 um, from (12.00, 34.02)
+   * - Blocked layers
+     - Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1, each over the
+       whole die
+   * - Free for the SoC
+     - TopMetal2, over the whole die
+   * - Signal pins
+     - 224, on the west, south and east edges, none on the north
+   * - Supply pins
+     - ``VDD`` and ``VSS``, six TopMetal1 landing pads each
+
+The SoC may route over the block on TopMetal2 only. Every signal pin is a
+rectangle at the die edge, 0.2 um wide and 0.72 um deep, on Metal2 to
+Metal5. The LEF carries antenna figures for every signal pin (a gate area
+on 110 inputs and a diffusion area on all outputs), so the SoC's antenna
+check can count the block's side of each net.
+
+The table below was printed by ``scripts/lef_pins.py`` from the LEF of the
+hand-off build. Bits of one bus on one side are one row, with the number of
+bits on each layer and the span of their centres along the edge, measured
+from the die's south edge for the west and east sides and from its west
+edge for the south side. The LEF gives each bit's exact shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 20 8 33 30
+
+   * - Side
+     - Pin
+     - Dir
+     - Layer
+     - Centre along the edge (um)
+   * - west
+     - ``snap_data[47:0]``
+     - input
+     - Metal3 (47), Metal5 (1)
+     - 778.26 to 932.82
+   * - west
+     - ``snap_valid``
+     - input
+     - Metal3
+     - 951.30
+   * - west
+     - ``snap_ready``
+     - output
+     - Metal3
+     - 955.50
+   * - west
+     - ``snap_last``
+     - input
+     - Metal3
+     - 960.54
+   * - south
+     - ``clk``
+     - input
+     - Metal4
+     - 300.00
+   * - south
+     - ``rst_n``
+     - input
+     - Metal2
+     - 300.00
+   * - south
+     - ``paddr[11:0]``
+     - input
+     - Metal2 (6), Metal4 (6)
+     - 300.96 to 1525.92
+   * - south
+     - ``penable``
+     - input
+     - Metal2
+     - 301.92
+   * - south
+     - ``scan_in[7:0]``
+     - input
+     - Metal2 (4), Metal4 (4)
+     - 301.92 to 2025.12
+   * - south
+     - ``mbist_mode``
+     - input
+     - Metal2
+     - 758.88
+   * - south
+     - ``scan_out[7:0]``
+     - output
+     - Metal2 (7), Metal4 (1)
+     - 1040.16 to 1090.08
+   * - south
+     - ``scan_en``
+     - input
+     - Metal2
+     - 1056.48
+   * - south
+     - ``mbist_done``
+     - output
+     - Metal2
+     - 1179.36
+   * - south
+     - ``prdata[31:0]``
+     - output
+     - Metal2 (25), Metal4 (7)
+     - 1453.92 to 1519.20
+   * - south
+     - ``test_mode``
+     - input
+     - Metal2
+     - 1453.92
+   * - south
+     - ``presetn``
+     - input
+     - Metal2
+     - 1459.68
+   * - south
+     - ``pclk``
+     - input
+     - Metal2
+     - 1476.96
+   * - south
+     - ``mbist_fail``
+     - output
+     - Metal2
+     - 1479.84
+   * - south
+     - ``psel``
+     - input
+     - Metal2
+     - 1484.64
+   * - south
+     - ``pready``
+     - output
+     - Metal2
+     - 1493.28
+   * - south
+     - ``pslverr``
+     - output
+     - Metal2
+     - 1503.84
+   * - south
+     - ``pwrite``
+     - input
+     - Metal4
+     - 1518.24
+   * - south
+     - ``pwdata[31:0]``
+     - input
+     - Metal2 (16), Metal4 (16)
+     - 1522.08 to 1557.60
+   * - east
+     - ``res_data[63:0]``
+     - output
+     - Metal3 (47), Metal5 (17)
+     - 769.02 to 874.86
+   * - east
+     - ``res_last``
+     - output
+     - Metal3
+     - 852.18
+   * - east
+     - ``res_ready``
+     - input
+     - Metal3
+     - 862.26
+   * - east
+     - ``res_valid``
+     - output
+     - Metal3
+     - 865.62
+
+Pins by side: west 51, south 106, east 67, north 0.
+
+Supply
+------
+
+The block has one supply, ``VDD`` at 1.2 V nominal, and ``VSS``. The
+landing pads below are each rail's only pins. They sit on the ends of the
+TopMetal1 strap pairs at 1/6, 1/2 and 5/6 of the core width, on the south
+and the north edge, and a 10 um Metal5 segment of each rail joins them to
+the vertical straps (3 um at a 33 um pitch). The coordinates were printed by
+the same script from the LEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 22 22 14
+
+   * - Rail
+     - Layer
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - ``VDD``
+     - TopMetal1
+     - 350.86, 34.02
+     - 364.86, 48.02
+     - 14 x 14
+   * - ``VDD``
+     - TopMetal1
+     - 1061.90, 34.02
+     - 1075.90, 48.02
+     - 14 x 14
+   * - ``VDD``
+     - TopMetal1
+     - 1772.94, 34.02
+     - 1786.94, 48.02
+     - 14 x 14
+   * - ``VDD``
+     - TopMetal1
+     - 350.86, 1543.36
+     - 364.86, 1557.36
+     - 14 x 14
+   * - ``VDD``
+     - TopMetal1
+     - 1061.90, 1543.36
+     - 1075.90, 1557.36
+     - 14 x 14
+   * - ``VDD``
+     - TopMetal1
+     - 1772.94, 1543.36
+     - 1786.94, 1557.36
+     - 14 x 14
+   * - ``VSS``
+     - TopMetal1
+     - 367.02, 34.02
+     - 381.02, 48.02
+     - 14 x 14
+   * - ``VSS``
+     - TopMetal1
+     - 1078.06, 34.02
+     - 1092.06, 48.02
+     - 14 x 14
+   * - ``VSS``
+     - TopMetal1
+     - 1789.10, 34.02
+     - 1803.10, 48.02
+     - 14 x 14
+   * - ``VSS``
+     - TopMetal1
+     - 367.02, 1543.36
+     - 381.02, 1557.36
+     - 14 x 14
+   * - ``VSS``
+     - TopMetal1
+     - 1078.06, 1543.36
+     - 1092.06, 1557.36
+     - 14 x 14
+   * - ``VSS``
+     - TopMetal1
+     - 1789.10, 1543.36
+     - 1803.10, 1557.36
+     - 14 x 14
+
+The SoC must place a TopMetal2 tap of its own grid over each of the twelve
+pads, joined to the pad by a TopVia2 array that fills as much of the
+14 x 14 um as the rules allow, with ``VDD`` taps over ``VDD`` pads and
+``VSS`` taps over ``VSS`` pads. Sign-off's IR check fed each rail through its
+six pads as ideal sources, so a pad left without a tap, or a small via
+array, breaks the assumption behind the figure below.
+
+Static IR drop has a budget of 2% at 1.25 times full-load power, shared
+between the block and the SoC. Static drop scales with current, so the
+block's sign-off figure at full load is scaled by 1.25:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part
+     - At full load
+     - At 1.25 x full load
+     - Source
+   * - Block, pads to cells (sign-off ``ir``)
+     - 1.03% (12.4 mV)
+     - 1.29% (15.5 mV)
+     - measured, scaled
+   * - SoC, supply to the taps
+     - 0.57% (6.8 mV)
+     - 0.71% (8.5 mV)
+     - left of the budget
+   * - Total
+     - 1.60% (19.2 mV)
+     - 2.00% (24.0 mV)
+     - budget
+
+The SoC therefore has 0.71% (8.5 mV) at 1.25 times full load, or 0.57% at
+full load, from its supply down to the block's pads. Sign-off's power check
+gives 57.3 mW over the full-load window, which is 48 mA from 1.2 V, or 60 mA
+at 1.25 times full load, about 8 and 10 mA a pad if the pads share it
+evenly. The sharing between pads was not measured.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 46
+
+   * - Clock
+     - Period
+     - Pin
+     - Relation
+   * - ``clk``
+     - 7.272 ns
+     - south edge, 300.00 um
+     - core clock, shared with the CFAR block and the point-cloud buffer
+   * - ``pclk``
+     - 20 ns
+     - south edge, 1476.96 um
+     - asynchronous to ``clk``
+
+Declare the two clocks asynchronous to each other in the SoC's
+constraints. Every crossing between them lies inside the block and is
+synchronized there.
+
+The ``clk`` tree inside the block, SRAM clock pins included, measured by
+``make clock-tree`` on the final layout with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - Insertion delay
+     - Skew
+     - Limit
+   * - slow_1p08V_125C
+     - 2.35 ns
+     - 0.285 ns
+     - 3.0 ns, 0.6 ns
+   * - typ_1p20V_25C
+     - 1.48 ns
+     - 0.192 ns
+     -
+   * - fast_1p32V_m40C
+     - 0.99 ns
+     - 0.141 ns
+     -
+
+Sign-off's own clock check read 2.30 ns of latency and 0.259 ns of skew at
+the slow corner. The CFAR block's flops that launch the snapshots and the
+point-cloud buffer's flops that take the results must be balanced to this
+insertion delay, because the port budgets below assume that the flops on
+both sides of each interface see the same clock edge.
+
+The timing views carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on the ``clk`` and ``pclk`` pins, and every
+setup, hold and clock-to-output arc already includes it. With the 5% timing
+derates, the timer's latency report on the slow view in the empty top read
+2.038 to 2.395 ns for ``clk`` and 0.947 to 1.025 ns for ``pclk``. The SoC's
+tree builder must take these arcs as the sink's insertion delay, or the pin
+must be given a matching latency by hand. With ideal clocks the timer puts
+the block's registers on the clock edge and its clock pins that much
+earlier, which gives the balanced case directly.
+
+Port budgets
+------------
+
+Each budget is the share of the period that the SoC takes outside the
+block, measured from the balanced clock edge. The block was closed against
+these budgets, drivers and loads in the func and mbist modes, and every
+minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 14 14 18 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Driver, load
+     - Slack seen at the top (slow)
+   * - ``snap_valid``, ``snap_data``, ``snap_last``, ``snap_ready``
+     - clk
+     - 3.3 ns
+     - 3.3 ns
+     - sg13g2_buf_2, 10 fF
+     - 1.145 ns in, 0.941 ns out
+   * - ``res_ready``, ``res_valid``, ``res_data``, ``res_last``
+     - clk
+     - 3.6 ns
+     - 3.6 ns
+     - sg13g2_buf_2, 20 fF on outputs
+     - 1.151 ns in, 2.130 ns out
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,
+       ``prdata``, ``pready``, ``pslverr``
+     - pclk
+     - 8.0 ns
+     - 8.0 ns
+     - sg13g2_buf_2, 10 fF
+     - 8.338 ns in, 10.375 ns out
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``mbist_done``, ``mbist_fail``
+     - clk
+     - 2.909 ns
+     - 2.909 ns
+     - sg13g2_buf_2, 10 fF
+     - 2.821 ns in, 1.820 ns out
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - pclk
+     - 8.0 ns
+     - 8.0 ns
+     - sg13g2_buf_2, 10 fF
+     - included in the row above
+   * - ``rst_n``, ``presetn``, ``mbist_mode``
+     - none
+     - maximum delay 7.0 ns, no hold check
+     -
+     - sg13g2_buf_2
+     - 6.798 ns
+
+The slack column is the worst setup slack of each group when the slow view
+was timed in an empty top with propagated clocks and the SoC's flops at the
+middle of the block's insertion range. The worst hold slack there was
+0.366 ns, at the APB outputs. The test ports take 40% of the period of
+their chain's clock. In scan shift every port is timed at 20 ns of the
+50 ns period.
+
+Resets and start-up
+-------------------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Each asserts asynchronously and is released through a two-flop
+synchronizer, so both clocks must run for the release to take effect. While
+the ``clk`` side reads as reset in ``pclk``, every APB access ends at once
+with PSLVERR. The order below is the one the testbench uses, and it
+follows the start-up sequence of the interface description (section
+"Steering tables"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - Assert ``rst_n`` and ``presetn`` with ``clk`` and ``pclk`` running,
+       ``test_mode``, ``scan_en`` and ``mbist_mode`` low.
+   * - 2
+     - Release ``presetn``, then ``rst_n``.
+   * - 3
+     - Wait for the release to pass the synchronizers. After ``presetn``
+       the bridge answers nothing for 2 ``pclk`` cycles and starts nothing
+       for 7. An access refused with PSLVERR while the core still reads as
+       reset has no effect and can be repeated.
+   * - 4
+     - With CONTROL.RUN at 0, write LOADING and THRESHOLD and load the
+       1,024 steering table words (TABLE_ADDR, then TABLE_DATA_LO and
+       TABLE_DATA_HI for each word, the address incrementing itself).
+   * - 5
+     - Set CONTROL.RUN. ``snap_ready`` then rises and the CFAR block may
+       send.
+
+The tables keep their contents through both resets, so a later reset needs
+only steps 1 to 3 and 5. Memory BIST overwrites them. The interface
+description (section "Where requests meet") gives the outcome of a reset
+that meets traffic or an APB access.
+
+Test
+----
+
+The block has full scan in 8 chains, 7,363 flops in all. The scan-shift
+check of the sign-off run flushed all eight chains on the final netlist at
+50 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 20 20
+
+   * - Chain
+     - Clock
+     - Length
+     - Input
+     - Output
+   * - 0
+     - clk
+     - 1,038
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
+     - clk
+     - 1,040
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - clk
+     - 1,039
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - clk
+     - 1,039
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - clk
+     - 1,040
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+   * - 5
+     - clk
+     - 1,040
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - clk
+     - 1,039
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - pclk
+     - 88
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The chains never mix clocks, and none ends on a synchronizer's first stage.
+The tester shifts them at 20 MHz on both ``clk`` and ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Port
+     - Use
+   * - ``test_mode``
+     - Static, high for the whole test. It makes both reset pins bypass
+       their synchronizers, so the tester controls the resets directly.
+   * - ``scan_en``
+     - High while the chains shift. It is also the test enable of every
+       clock gate, which then passes the clock.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Chain inputs and outputs.
+
+Only the shift mode has constraints of its own (``shift.sdc``, 50 ns on
+both clocks, ``test_mode`` and ``scan_en`` at 1). No capture mode was
+timed, and no ATPG patterns were made for the block.
+
+Memory BIST runs a March C- test on all twelve SRAMs at once, at the
+functional clock. It is timed in the mbist mode (``mbist.sdc``, 7.272 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Port
+     - Dir
+     - Use
+   * - ``mbist_mode``
+     - in
+     - Asynchronous, synchronized into ``clk``. High starts the march and
+       holds ``snap_ready`` low. It may rise at any time, and a detection
+       in flight may then be lost.
+   * - ``mbist_done``
+     - out
+     - Rises when the march has finished, 2,572 ``clk`` cycles after
+       ``mbist_mode`` rises in the testbench's BIST run.
+   * - ``mbist_fail``
+     - out
+     - High with ``mbist_done`` if any macro failed. MBIST_FAIL_MAP gives
+       one bit for each macro.
+
+To return to function, lower ``mbist_mode``, apply a core reset, reload the
+steering tables and set RUN.
+
+Power
+-----
+
+Standard-cell and macro power at the typical corner (``typ_1p20V_25C``)
+with the typical extraction, on the routed netlist with activity from the
+simulator over each run's window (``make power-ratios``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 24 12 11 11
+
+   * - Run
+     - Window (clk cycles)
+     - Detection rate
+     - Total
+     - Cells
+     - Clock tree
+   * - full load
+     - 47,685, back to back
+     - 43,250 a second (one every 3,179 cycles)
+     - 50.39 mW
+     - 45.48 mW
+     - 16.77 mW
+   * - quarter rate
+     - 50,864
+     - 10,810 a second (one every 12,716 cycles)
+     - 15.31 mW
+     - 14.92 mW
+     - 7.30 mW
+   * - idle
+     - 19,999, RUN set
+     - none
+     - 4.54 mW
+     - 4.54 mW
+     - 4.03 mW
+
+Idle is 10.0% and the quarter rate 32.8% of full-load cell power, against
+limits of 15% and 40%. Sign-off's own power check read 57.3 mW over the
+same full-load window, and the supply figures above use that value.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - View
+     - Corner or content
+     - Opened with
+   * - ``kediri_doa_slow.lib``
+     - slow_1p08V_125C cells and SRAMs, SPEF capacitance x 1.12, func mode
+     - the router's timer, in an empty top with the kit's slow Liberty
+   * - ``kediri_doa_typ.lib``
+     - typ_1p20V_25C, SPEF x 1.0, func mode
+     - not opened
+   * - ``kediri_doa_fast.lib``
+     - fast_1p32V_m40C cells, fast_1p32V_m55C SRAMs, SPEF x 0.88, func
+       mode
+     - not opened
+   * - ``kediri_doa.lef``
+     - abstract, pins and blockages
+     - the router, against the kit's technology and cell LEF
+   * - ``final.gds``
+     - merged layout, top cell ``kediri_doa``
+     - KLayout's Python module, outline and pins against the LEF
+   * - ``final.v``, ``final.def``, ``final.odb``
+     - routed netlist, DEF and database
+     - not opened
+   * - ``kediri_doa_{slow,typ,fast}.spef``
+     - parasitics of each corner
+     - not opened
+   * - ``func.sdc``, ``shift.sdc``, ``mbist.sdc``
+     - constraints of the three modes
+     - ``func.sdc`` in the empty top, its clocks and port budgets
+   * - ``full_load.rpt``, ``quarter.rpt``, ``idle.rpt``
+     - power reports
+     - read by ``make power-ratios``
+
+The SDC files source the sign-off command's clock-arrival procedures for
+the reference of their port budgets, and they name the block's own cells
+and pins. The SoC takes their clocks and port budgets and leaves the rest
+out, as the empty top did.
+
+These figures are estimates:
+
+- The timing views carry the func mode alone. The shift and mbist modes
+  were timed flat inside the block by sign-off and are not in any view.
+- The slack seen at the top rests on the slow abstract and timing view
+  with no wire between the top's ports and the block's pins.
+- The three SPEF files are one nominal extraction with the capacitance
+  scaled, not the kit's own corner extractions.
+- Power is at the typical corner only, and the typical view is the only
+  typical timing. Neither was checked against a slow or fast figure.
+- The IR split assumes that static drop scales in proportion to load and
+  that every pad gets a tap of its own.
+- The insertion delays at the typical and fast corners come from the
+  flow's clock-tree report, not from sign-off, which read the slow one.
