@@ -5,8 +5,8 @@ We rebuilt the layout with ``make final views gds pictures THREADS=4`` from
 the content of commit 09d6765, whose layout inputs are those of the sign-off
 run, then ran ``make handoff-open THREADS=4`` at commit 609d118 of this
 branch. It collects the hand-off folder and opens the views once, as chip
-integration would. The power reports in the folder come from the run in
-``power.rst``.
+integration would. The power reports in the folder come from the run recorded in
+"Power on the routed netlist".
 
 Folder
 ------
@@ -68,19 +68,19 @@ abstract, placed the block 100 um inside an empty die and timed the ports.
     constraints: 89 lines from func.sdc, 8 lines that name the block's cells or pins left out
 
 The abstract read without a warning against the kit's technology LEF,
-although the flow writes it against the platform's copy. Every one of the
-224 signal pins carries antenna figures: 111 outputs a diffusion area and
-110 of 113 inputs a gate area. The three inputs without one (``paddr[1:0]``
+although the flow writes it against the platform's copy. The signal pins
+carry antenna figures, a diffusion area on all 111 outputs and a gate area
+on 110 of the 113 inputs. The three inputs without one (``paddr[1:0]``
 and ``penable``) drive no gate in the netlist.
 
 The top kept the clocks, port budgets, drivers, loads, derates and case
-analysis of ``func.sdc``. It left out the sign-off helper that the file
-sources, the case analysis on the BIST mode synchronizer's output, and the
-six crossing exceptions on ``u_bridge``, ``u_regs`` and
-``u_core_reset_state_sync``, all of which lie inside the block. The port
-budgets there are relative to the block's mean register clock arrival, so
-each clock got a virtual twin for the SoC's flops on the far side of each
-interface.
+analysis of ``func.sdc``. It left out the sign-off command's clock-arrival
+procedures, which the file sources, the case analysis on the BIST mode
+synchronizer's output, and the six crossing exceptions on ``u_bridge``,
+``u_regs`` and ``u_core_reset_state_sync``, all of which lie inside the
+block. The port budgets there are relative to the block's mean register
+clock arrival, so each clock got a virtual twin for the SoC's flops on the
+far side of each interface.
 
 The view carries the clock tree as clock-tree arcs on each clock pin. The
 timer's latency report adds them in, with the 5% derates:
@@ -231,7 +231,7 @@ Both scripts were run once on damaged copies of the views in
     # top session, LEF with mbist_done renamed
     Error: handoff_top.tcl, 84 LEF and Liberty differ: only in the LEF mbist_ok, only in the Liberty mbist_done
     # top session, func.sdc naming snap_rdy for snap_ready
-    Error: handoff_top.tcl, 121 the constraints do not fit the top: [WARNING STA-0366] port 'snap_rdy' not found.
+    Error: handoff_top.tcl, 121 the constraints do not fit the top: ... port 'snap_rdy' not found.
 
 Each ended with exit status 1. Before the pin comparison was added, the
 renamed pin passed the top session with reader warnings alone.
