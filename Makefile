@@ -207,13 +207,18 @@ handoff: gds views
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && cat SHA256SUMS
 
-# The views opened once as the SoC opens them: the abstract and the slow
-# view in an empty top, and the GDS against the abstract.
+# The views opened once as the SoC opens them: the abstract with the slow
+# and the fast view in an empty top, and the GDS against the abstract.
 PYTHON_EXE ?= python3
+HANDOFF_OPEN_DIR := $(BUILD)/handoff_open
 handoff-open: handoff
 	cd $(HANDOFF_DIR) && sha256sum --check --quiet SHA256SUMS
-	HANDOFF=$(HANDOFF_DIR) WORK=$(BUILD)/handoff_open $(call layout,scripts/handoff_top.tcl,$(BUILD)/handoff_open.log,)
-	@sed -n '/^placed u_block/,/^Startpoint/p' $(BUILD)/handoff_open.log | grep -v '^Startpoint'
+	@mkdir -p $(HANDOFF_OPEN_DIR)
+	for corner in slow fast; do \
+		CORNER=$$corner HANDOFF=$(HANDOFF_DIR) WORK=$(HANDOFF_OPEN_DIR)/$$corner \
+			$(call layout,scripts/handoff_top.tcl,$(HANDOFF_OPEN_DIR)/$$corner.log,) || exit 1; \
+		sed -n '/^placed u_block/,/^Startpoint/p' $(HANDOFF_OPEN_DIR)/$$corner.log | grep -v '^Startpoint'; \
+	done
 	$(PYTHON_EXE) scripts/gds_pins.py --map $(PLATFORM_DIR)/sg13g2.map $(HANDOFF_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).lef
 
 # SIGN-OFF

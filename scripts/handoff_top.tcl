@@ -3,17 +3,19 @@ set handoff $::env(HANDOFF)
 set work $::env(WORK)
 set sdc $handoff/func.sdc
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner $::env(CORNER)
+set cell_libraries {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
 file mkdir $work
 
 # KIT VIEWS
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_libraries $corner].lib
 
 # BLOCK VIEWS
 read_lef $handoff/$design.lef
-read_liberty $handoff/${design}_slow.lib
+read_liberty $handoff/${design}_$corner.lib
 
 # EMPTY TOP
 # Every signal pin of the abstract becomes a top port of the same name.
@@ -183,7 +185,8 @@ proc report_interfaces {title} {
         lassign [worst $objects slack_max] setup endpoint
         lassign [worst $objects slack_min] hold
         if {$setup eq ""} { error "$name: no timed setup path" }
-        set hold_text [expr {$hold eq "" ? "untimed" : [format %.3f $hold]}]
+        set hold_text untimed
+        if {$hold ne ""} { set hold_text [format %.3f $hold] }
         puts [format "%-18s %6d %10.3f %10s  %s" $name [llength $objects] $setup $hold_text $endpoint]
         if {$setup < 0 || ($hold ne "" && $hold < 0)} { incr unmet }
     }
