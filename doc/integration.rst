@@ -377,7 +377,8 @@ The timing views carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the ``clk`` and ``pclk`` pins, and every
 setup, hold and clock-to-output arc already includes it. With the 5% timing
 derates, the timer's latency report on the slow view in the empty top read
-2.038 to 2.395 ns for ``clk`` and 0.947 to 1.025 ns for ``pclk``. The SoC's
+2.038 to 2.395 ns for ``clk`` and 0.947 to 1.025 ns for ``pclk``, and on
+the fast view 0.833 to 1.009 ns and 0.394 to 0.428 ns. The SoC's
 tree builder must take these arcs as the sink's insertion delay, or the pin
 must be given a matching latency by hand. With ideal clocks the timer puts
 the block's registers on the clock edge and its clock pins that much
@@ -441,8 +442,34 @@ minimum delay is 0.
 
 The slack column is the worst setup slack of each group when the slow view
 was timed in an empty top with propagated clocks and the SoC's flops at the
-middle of the block's insertion range. The worst hold slack there was
-0.366 ns, at the APB outputs. The test ports take 40% of the period of
+middle of the block's insertion range. Hold binds on the fast view, timed
+the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Hold slack, fast
+     - Hold slack, slow
+   * - snapshots in, out
+     - 0.171 ns, 0.175 ns
+     - 0.526 ns, 0.552 ns
+   * - results in, out
+     - 0.221 ns, 0.163 ns
+     - 0.676 ns, 0.506 ns
+   * - APB in, out
+     - 0.136 ns, 0.112 ns
+     - 0.432 ns, 0.366 ns
+   * - test ports in, out
+     - 0.189 ns, 0.175 ns
+     - 0.634 ns, 0.527 ns
+
+The SoC's flops were balanced to the block at each corner separately. Any
+mismatch between the SoC's tree and the block's from one corner to another
+comes out of the 0.11 ns left at the fast corner, so the SoC's side of the
+APB and result interfaces needs a tree that tracks the block's, or hold
+margin of its own. The test ports take 40% of the period of
 their chain's clock. In scan shift every port is timed at 20 ns of the
 50 ns period.
 
@@ -651,7 +678,7 @@ Views
    * - ``kediri_doa_fast.lib``
      - fast_1p32V_m40C cells, fast_1p32V_m55C SRAMs, SPEF x 0.88, func
        mode
-     - not opened
+     - the router's timer, in an empty top with the kit's fast Liberty
    * - ``kediri_doa.lef``
      - abstract, pins and blockages
      - the router, against the kit's technology and cell LEF
@@ -680,8 +707,8 @@ These figures are estimates:
 
 - The timing views carry the func mode alone. The shift and mbist modes
   were timed flat inside the block by sign-off and are not in any view.
-- The slack seen at the top rests on the slow abstract and timing view
-  with no wire between the top's ports and the block's pins.
+- The slack seen at the top rests on the abstract and the slow and fast
+  timing views, with no wire between the top's ports and the block's pins.
 - The three SPEF files are one nominal extraction with the capacitance
   scaled, not the kit's own corner extractions.
 - Power is at the typical corner only, and the typical view is the only

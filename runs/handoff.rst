@@ -3,7 +3,7 @@ Hand-off views, first look
 
 We rebuilt the layout with ``make final views gds pictures THREADS=4`` from
 the content of commit 09d6765, whose layout inputs are those of the sign-off
-run, then ran ``make handoff-open THREADS=4`` at commit 609d118 of this
+run, then ran ``make handoff-open THREADS=4`` at commit 9a27513 of this
 branch. It collects the hand-off folder and opens the views once, as chip
 integration would. The power reports in the folder come from the run recorded in
 "Power on the routed netlist".
@@ -50,14 +50,16 @@ The three SPEF files are one nominal extraction with the capacitance unit
 scaled (1.12 at slow, 1.0 at typical, 0.88 at fast), so they differ only in
 their header.
 
-Abstract and slow view in an empty top
---------------------------------------
+Abstract and timing views in an empty top
+-----------------------------------------
 
 A fresh router session (``scripts/handoff_top.tcl``) read the kit's own
 technology and cell LEF and its slow cell Liberty
 (``sg13g2_stdcell_slow_1p08V_125C``), then the block's LEF and slow view from
-the hand-off folder. It wrote a top with one port for each signal pin of the
-abstract, placed the block 100 um inside an empty die and timed the ports.
+the hand-off folder. A second session did the same with the fast cell
+Liberty (``sg13g2_stdcell_fast_1p32V_m40C``) and the fast view. Each wrote
+a top with one port for each signal pin of the abstract, placed the block
+100 um inside an empty die and timed the ports. The slow session printed:
 
 .. code-block:: text
 
@@ -193,6 +195,91 @@ Hold at the APB outputs is the smallest, 0.37 ns at ``pslverr`` with a
 minimum output delay of 0. ``test_mode`` and ``scan_en`` are held at 0 in
 this mode and were not timed.
 
+At the fast corner the latency report read 0.833 to 1.009 ns for ``clk``
+and 0.394 to 0.428 ns for ``pclk``, and the SoC's flops were set to 0.921
+and 0.411 ns. Slack in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 12 12 12 12 24
+
+   * - Interface
+     - Ports
+     - Setup, ideal
+     - Hold, ideal
+     - Setup, propagated
+     - Hold, propagated
+     - Worst hold endpoint
+   * - snapshots in
+     - 50
+     - 2.808
+     - 0.261
+     - 2.720
+     - 0.171
+     - ``snap_last``
+   * - snapshots out
+     - 1
+     - 2.804
+     - 0.264
+     - 2.715
+     - 0.175
+     - ``snap_ready``
+   * - results in
+     - 1
+     - 2.651
+     - 0.310
+     - 2.562
+     - 0.221
+     - ``res_ready``
+   * - results out
+     - 66
+     - 3.054
+     - 0.251
+     - 2.965
+     - 0.163
+     - ``res_data[12]``
+   * - APB in
+     - 47
+     - 10.473
+     - 0.154
+     - 10.455
+     - 0.136
+     - ``pwdata[23]``
+   * - APB out
+     - 34
+     - 11.304
+     - 0.131
+     - 11.286
+     - 0.112
+     - ``pslverr``
+   * - scan in
+     - 8
+     - 3.719
+     - 0.212
+     - 3.630
+     - 0.189
+     -
+   * - test out
+     - 10
+     - 3.410
+     - 0.242
+     - 3.321
+     - 0.175
+     -
+   * - resets, BIST mode
+     - 3
+     - 6.913
+     - no check
+     - 6.928
+     - no check
+     -
+
+Hold binds at the fast corner, with 0.11 to 0.22 ns left on every
+interface. The SoC's flops were set to the block's insertion delay at each
+corner separately. A SoC tree that tracks the block's tree less closely
+from corner to corner eats into this margin, most of all on the APB and
+result outputs.
+
 GDS against the abstract
 ------------------------
 
@@ -239,9 +326,7 @@ renamed pin passed the top session with reader warnings alone.
 Not looked at
 -------------
 
-- The typical and fast views were not opened, so hold at the fast corner
-  was not looked at from the SoC's side. Sign-off holds it inside the block
-  (+0.095 ns).
+- The typical view was not opened.
 - The views are written from the func constraints alone. The shift and
   mbist modes are not in them, and the SoC must time its test paths on the
   block's netlist and SPEF or take the block's sign-off for them.
