@@ -323,6 +323,12 @@ Both scripts were run once on damaged copies of the views in
 Each ended with exit status 1. Before the pin comparison was added, the
 renamed pin passed the top session with reader warnings alone.
 
+``make handoff`` stops when a power report is not from the routed netlist.
+With the first line of ``idle.rpt`` changed by hand to name the
+``scan_stitch`` netlist, it printed
+``build/kediri_doa/power/idle.rpt is not from the routed netlist`` and
+failed, and with the report restored it passed with the same checksums.
+
 Not looked at
 -------------
 
