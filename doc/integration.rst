@@ -589,8 +589,9 @@ The tester shifts them at 20 MHz on both ``clk`` and ``pclk``.
      - Chain inputs and outputs.
 
 Only the shift mode has constraints of its own (``shift.sdc``, 50 ns on
-both clocks, ``test_mode`` and ``scan_en`` at 1). No capture mode was
-timed, and no ATPG patterns were made for the block.
+both clocks, ``test_mode`` and ``scan_en`` at 1). The capture cycle with
+``test_mode`` high and ``scan_en`` low has no constraints and was not
+timed, and the project has no ATPG patterns for the block.
 
 Memory BIST runs a March C- test on all twelve SRAMs at once, at the
 functional clock. It is timed in the mbist mode (``mbist.sdc``, 7.272 ns).
@@ -610,7 +611,8 @@ functional clock. It is timed in the mbist mode (``mbist.sdc``, 7.272 ns).
    * - ``mbist_done``
      - out
      - Rises when the march has finished, 2,572 ``clk`` cycles after
-       ``mbist_mode`` rises in the testbench's BIST run.
+       ``mbist_mode`` rises (the testbench's mbist run in sign-off's
+       ``bench`` check).
    * - ``mbist_fail``
      - out
      - High with ``mbist_done`` if any macro failed. MBIST_FAIL_MAP gives
