@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place detail cts route final gds views pictures signoff early check-floorplan check-floorplan-final clock-tree equivalence ci clean FORCE
 .PHONY: sram-enable power-ratios density clock-tree-final damage handoff handoff-open
-all: synth place equivalence detail cts check-floorplan clock-tree
+all: synth place equivalence detail cts check-floorplan clock-tree gds views pictures handoff
 
 # CONTENT HASHES
 # A stage runs again only when the content of one of its inputs changed: its
@@ -82,10 +82,11 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/unfilled.gds scripts/fill_gds.py
 gds: $(LAYOUT_DIR)/final.gds
 
 # Density of each layer over the die and its 800 um windows, before and
-# after fill, for the run records.
+# after fill, for the run records. TopMetal2 belongs to the SoC and must
+# stay empty.
 density: $(LAYOUT_DIR)/density_unfilled.txt $(LAYOUT_DIR)/density_final.txt
 $(LAYOUT_DIR)/density_%.txt: $(LAYOUT_DIR)/%.gds scripts/density.py
-	python3 scripts/density.py $< --report $@
+	python3 scripts/density.py $< --empty TopMetal2 --report $@.new && mv $@.new $@
 
 # HAND-OFF VIEWS
 # Each corner's timing view comes from a session of its own. The slow one

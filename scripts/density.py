@@ -1,5 +1,6 @@
 import argparse
 import multiprocessing
+import sys
 
 import klayout.db as db
 
@@ -60,7 +61,7 @@ def measure(task):
             shares.append((inside / (window.width() * window.height()), window))
     low = min(shares, key=lambda item: item[0])
     high = max(shares, key=lambda item: item[0])
-    return "%-10s %6.2f %9.2f %9.2f    (%.0f, %.0f)" % (
+    return name, covered.area(), "%-10s %6.2f %9.2f %9.2f    (%.0f, %.0f)" % (
         name, 100 * total, 100 * low[0], 100 * high[0], low[1].left, low[1].bottom)
 
 
@@ -69,13 +70,20 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--report", required=True)
     parser.add_argument("--jobs", type=int, default=9)
+    parser.add_argument("--empty", action="append", default=[], help="a layer that must hold no shape")
     args = parser.parse_args()
+    unknown = set(args.empty) - {name for name, _, _ in LAYERS}
+    if unknown:
+        sys.exit("density: unknown layer " + ", ".join(sorted(unknown)))
     with multiprocessing.Pool(args.jobs) as pool:
-        rows = pool.map(measure, [(args.gds, layer) for layer in LAYERS], chunksize=1)
-    lines = ["layer      die_%  window_min_%  window_max_%  lowest_window_at_um"] + rows
+        results = pool.map(measure, [(args.gds, layer) for layer in LAYERS], chunksize=1)
+    lines = ["layer      die_%  window_min_%  window_max_%  lowest_window_at_um"] + [row for _, _, row in results]
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    drawn = [name for name, area, _ in results if name in args.empty and area > 0]
+    if drawn:
+        sys.exit("density FAIL: %s drawn in %s" % (", ".join(drawn), args.gds))
 
 
 if __name__ == "__main__":

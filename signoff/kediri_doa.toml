@@ -6,6 +6,11 @@ synth = "build/kediri_doa/synth/kediri_doa.v"
 def = "build/kediri_doa/layout/final.def"
 gds = "build/kediri_doa/layout/final.gds"
 
+# The GDS carries the metal and Activ fill, and the kit's density rules run
+# on it.
+[decks]
+density = true
+
 [power]
 workload = "test=workload"
 # The drop is fed only at the supply pins, which are the six TopMetal1
