@@ -246,7 +246,7 @@ handoff-open: handoff
 # The project's own checks come first, since each keeps its row in the
 # pending list that the sign-off run reads.
 signoff: gds views check-floorplan check-floorplan-final clock-tree $(LAYOUT_DIR)/final_clock_tree.log
-	$(MAKE) -k four-state scan-shift gating sram-enable power-ratios; checks=$$?; \
+	$(MAKE) -k four-state scan-shift gating sram-enable power-ratios density; checks=$$?; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); verdict=$$?; \
 	test $$checks -eq 0 && test $$verdict -eq 0
 
