@@ -75,9 +75,17 @@ $(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.odb
 FILL_JOBS ?= 8
 $(LAYOUT_DIR)/unfilled.gds: $(LAYOUT_DIR)/final.def scripts/stream_gds.py tools/tools.mk
 	$(call stream,$<,$@)
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/unfilled.gds scripts/fill_gds.py
+# The fill keeps farther from clock nets and from the nets of setup paths
+# with less slack than this at the slow corner (ns).
+FILL_CRITICAL_SLACK := 0.4
+$(LAYOUT_DIR)/critical_nets.txt: $(LAYOUT_DIR)/final.odb scripts/critical_nets.tcl Makefile
+	CORNER=slow SLACK=$(FILL_CRITICAL_SLACK) REPORT=$@ $(call layout,scripts/critical_nets.tcl,$(LAYOUT_DIR)/critical_nets.log,)
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/unfilled.gds $(LAYOUT_DIR)/critical_nets.txt scripts/fill_gds.py
 	python3 scripts/fill_gds.py --input $< --output $(@:.gds=.new.gds) --summary $(LAYOUT_DIR)/fill.txt \
-		--jobs $(FILL_JOBS) > $(LAYOUT_DIR)/fill.log 2>&1 || { tail -5 $(LAYOUT_DIR)/fill.log; exit 1; }
+		--def $(LAYOUT_DIR)/final.def --technology $(PLATFORM_DIR)/sg13g2.lyt --lefs "$(STREAM_LEFS)" \
+		--critical $(LAYOUT_DIR)/critical_nets.txt --jobs $(FILL_JOBS) > $(LAYOUT_DIR)/fill.log 2>&1 \
+		|| { tail -5 $(LAYOUT_DIR)/fill.log; exit 1; }
+	@rm -f $(@:.gds=.new.gds).critical.gds
 	@mv $(@:.gds=.new.gds) $@ && cat $(LAYOUT_DIR)/fill.txt
 gds: $(LAYOUT_DIR)/final.gds
 
@@ -346,6 +354,15 @@ $(CLOSURE_DIR)/ir.rpt: $(CLOSURE_DIR)/ir/ir.txt scripts/ir_map.py
 			--image $(BUILD)/ir_$$rail.png $(CLOSURE_DIR)/ir/$$rail.csv >> $@.new || exit 1; \
 	done
 	@mv $@.new $@
+
+# Fill is added to the GDS alone, so its coupling is bounded by one more
+# extraction with every fill shape on a grounded net.
+$(CLOSURE_DIR)/fill_boxes.txt: $(LAYOUT_DIR)/final.gds scripts/fill_boxes.py
+	@mkdir -p $(@D)
+	python3 scripts/fill_boxes.py $< --out $@
+$(CLOSURE_DIR)/fill_coupling_%.rpt: $(CLOSURE_DIR)/fill_boxes.txt $(LAYOUT_DIR)/final.odb scripts/fill_coupling.tcl
+	CORNER=$* REPORT=$@ FILL_BOXES=$< $(call layout,scripts/fill_coupling.tcl,$(CLOSURE_DIR)/fill_coupling_$*.log,)
+CLOSURE_REPORTS += $(CLOSURE_DIR)/fill_coupling_slow.rpt $(CLOSURE_DIR)/fill_coupling_fast.rpt
 
 closure: $(CLOSURE_REPORTS)
 	@cat $^

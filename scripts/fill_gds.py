@@ -1,5 +1,6 @@
 import argparse
 import multiprocessing
+import os
 import sys
 import time
 
@@ -9,38 +10,41 @@ import klayout.db as db
 # Each layer is filled in passes of smaller shapes (width, height and space
 # in um) on the parts that the last pass left. A shape stands half its space
 # inside its footprint, so it keeps the clearance below plus that half from
-# drawn shapes: 0.45 to 0.65 um on Metal1 to Metal5 against the rule's 0.42,
-# to hold down the coupling to signal wires, and the rule's 3 um on
-# TopMetal1, whose squares fit between its straps. The first pass leaves a
-# third of open ground empty on Metal2 to Metal5, so that an empty window
-# stays under the 75% ceiling. The second pass is shaped to the gap between
-# the rows' Metal1 rails and to the routing direction above. Activ fill goes
-# only where no cell or macro stands (margins, halos and channels without
-# rows), so that no device layer is drawn over a cell.
+# drawn shapes: 0.45 to 0.5 um on Metal1 to Metal5 against the rule's 0.42,
+# and the rule's 3 um on TopMetal1, whose squares fit between its straps.
+# The second pass is shaped to the gap between the rows' Metal1 rails and to
+# the routing direction above. Activ fill goes only where no cell or macro
+# stands (margins, halos and channels without rows), so that no device layer
+# is drawn over a cell.
 PLANS = [
-    ("Metal1", 8, 0.2, [(4.0, 4.0, 0.6), (4.0, 2.3, 0.6), (2.0, 2.0, 0.6), (1.2, 1.2, 0.5)]),
-    ("Metal2", 10, 0.2, [(4.0, 4.0, 0.9), (2.3, 4.0, 0.6), (2.0, 2.0, 0.6), (1.2, 1.2, 0.5)]),
-    ("Metal3", 30, 0.2, [(4.0, 4.0, 0.9), (4.0, 2.3, 0.6), (2.0, 2.0, 0.6), (1.2, 1.2, 0.5)]),
-    ("Metal4", 50, 0.2, [(4.0, 4.0, 0.9), (2.3, 4.0, 0.6), (2.0, 2.0, 0.6), (1.2, 1.2, 0.5)]),
-    ("Metal5", 67, 0.2, [(4.0, 4.0, 0.9), (4.0, 2.3, 0.6), (2.0, 2.0, 0.6), (1.2, 1.2, 0.5)]),
+    ("Metal1", 8, 0.2, [(4.0, 4.0, 0.6), (4.0, 2.3, 0.6), (2.0, 2.0, 0.6), (1.2, 1.2, 0.5), (1.0, 1.0, 0.45)]),
+    ("Metal2", 10, 0.2, [(4.0, 4.0, 0.6), (2.3, 4.0, 0.6), (2.0, 2.0, 0.6), (1.2, 1.2, 0.5), (1.0, 1.0, 0.45)]),
+    ("Metal3", 30, 0.2, [(4.5, 4.5, 0.5), (4.0, 2.3, 0.6), (2.0, 2.0, 0.6), (1.2, 1.2, 0.5), (1.0, 1.0, 0.45)]),
+    ("Metal4", 50, 0.2, [(4.0, 4.0, 0.6), (2.3, 4.0, 0.6), (2.0, 2.0, 0.6), (1.2, 1.2, 0.5), (1.0, 1.0, 0.45)]),
+    ("Metal5", 67, 0.2, [(4.0, 4.0, 0.6), (4.0, 2.3, 0.6), (2.0, 2.0, 0.6), (1.2, 1.2, 0.5), (1.0, 1.0, 0.45)]),
     ("TopMetal1", 126, 1.5, [(6.0, 6.0, 3.0), (5.0, 5.0, 3.0)]),
     ("Activ", 1, 1.1, [(4.0, 4.0, 0.6), (2.0, 2.0, 0.5), (1.2, 1.2, 0.5)]),
 ]
-METAL_LAYERS = [8, 10, 30, 50, 67, 126]
 UNDER_MACROS = [1, 8, 10, 30, 50]
 FILL_DATATYPE = 22
 EDGE_CLEARANCE = 2.0       # inside the die edge
 PIN_CLEARANCE = 5.0        # around every signal pin, on every layer
 PAD_CLEARANCE = 10.0       # around the supply landing pads, Metal5 and TopMetal1
+CRITICAL_SAME_LAYER = 0.8  # around clock nets and nets on the worst paths
+CRITICAL_NEIGHBOURS = 0.0  # over and under them, on the layers next to theirs
 HALO = 12.0                # shapes read beyond a tile, over every clearance
+ROUTING = [8, 10, 30, 50, 67, 126]
+CRITICAL_DATATYPE = 99
 
 layout = None
 
 
-def load(path):
+def load(path, critical_path=None):
     global layout
     layout = db.Layout()
     layout.read(path)
+    if critical_path:
+        layout.read(critical_path)
 
 
 def um(value):
@@ -73,7 +77,7 @@ def fill_tile(task):
         (macros if instance.cell.name.startswith("RM_IHPSG13") else cells).insert(instance.bbox())
     # The block's own pins are the pin shapes of the top cell alone.
     pins = db.Region()
-    for layer in METAL_LAYERS:
+    for layer in ROUTING:
         pins += shapes(top, reach, layer, (2,), depth=0)
     pins.merge()
     pads = pins & shapes(top, reach, 126, (2,), depth=0)
@@ -92,6 +96,10 @@ def fill_tile(task):
                 + shapes(top, reach, 1, (0,)).sized(um(0.42))
         else:
             blocked += shapes(top, reach, layer, (0, 2)).sized(um(clearance))
+            position = ROUTING.index(layer)
+            blocked += shapes(top, reach, layer, (CRITICAL_DATATYPE,)).sized(um(CRITICAL_SAME_LAYER))
+            for neighbour in ROUTING[max(0, position - 1):position] + ROUTING[position + 1:position + 2]:
+                blocked += shapes(top, reach, neighbour, (CRITICAL_DATATYPE,)).sized(um(CRITICAL_NEIGHBOURS))
             if layer in UNDER_MACROS:
                 blocked += macros.sized(um(1.0))
             if layer in (67, 126):
@@ -120,6 +128,56 @@ def fill_tile(task):
     return placed
 
 
+# CRITICAL WIRES
+# The fill is no part of the extraction, so it keeps farther from the wires
+# whose delay counts most: it stays 1.5 um from them on their own layer and
+# off their shadow on the layers above and below. They are read from the
+# routed DEF, whose shapes carry their net names, and handed to the tiles as
+# a layout on a datatype of their own.
+def critical_layout(args, top_name):
+    names = set()
+    with open(args.critical) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 2:
+                names.add(fields[1])
+    if not names:
+        sys.exit("fill: no critical nets in " + args.critical)
+    technology = db.Technology()
+    technology.load(os.path.abspath(args.technology))
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = [os.path.abspath(path) for path in args.lefs.split()]
+    config.map_file = os.path.join(os.path.dirname(os.path.abspath(args.technology)), config.map_file)
+    config.read_lef_with_def = False
+    config.produce_net_names = True
+    config.net_property_name = "net"
+    config.produce_cell_outlines = False
+    routed = db.Layout()
+    routed.read(args.def_file, options)
+    output = db.Layout()
+    output.dbu = routed.dbu
+    holder = output.create_cell(top_name)
+    found = set()
+    count = 0
+    for layer in ROUTING:
+        index = routed.find_layer(layer, 0)
+        if index is None:
+            continue
+        target = output.layer(layer, CRITICAL_DATATYPE)
+        for shape in routed.top_cell().shapes(index).each():
+            net = shape.property("net")
+            if net in names:
+                holder.shapes(target).insert(shape.polygon)
+                found.add(net)
+                count += 1
+    if len(found) < 0.9 * len(names):
+        sys.exit("fill: only %d of %d critical nets found in %s" % (len(found), len(names), args.def_file))
+    path = args.output + ".critical.gds"
+    output.write(path)
+    return path, len(found), count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--input", required=True)
@@ -127,10 +185,15 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--tile", type=float, default=200.0)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--technology", required=True)
+    parser.add_argument("--lefs", required=True)
+    parser.add_argument("--critical", required=True)
     args = parser.parse_args()
     started = time.time()
 
     load(args.input)
+    critical_path, critical_nets, critical_shapes = critical_layout(args, layout.top_cell().name)
     top = layout.top_cell()
     boundary = layout.find_layer(189, 0)
     die = top.bbox_per_layer(boundary) if boundary is not None else db.Box()
@@ -150,7 +213,7 @@ def main():
         for y in range(die.bottom, die.top, step):
             tile = (x, y, min(x + step, die.right), min(y + step, die.top))
             tasks.append((tile, (area.left, area.bottom, area.right, area.top)))
-    with multiprocessing.Pool(args.jobs, initializer=load, initargs=(args.input,)) as pool:
+    with multiprocessing.Pool(args.jobs, initializer=load, initargs=(args.input, critical_path)) as pool:
         results = pool.map(fill_tile, tasks, chunksize=1)
 
     # FILL CELLS
@@ -176,6 +239,7 @@ def main():
     for name, _, _, _ in PLANS:
         lines.append("%-10s %9d %10.0f %8.2f" % (name, counts.get(name, 0), covered.get(name, 0.0),
                                                 100 * covered.get(name, 0.0) / die_area))
+    lines.append("kept clear of %d critical nets (%d wire shapes)" % (critical_nets, critical_shapes))
     lines.append("%d tiles of %.0f um in %.0f s" % (len(tasks), args.tile, time.time() - started))
     with open(args.summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
