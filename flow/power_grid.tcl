@@ -92,7 +92,7 @@ foreach net {VDD VSS} {
             }
             set layer_name [[$box getTechLayer] getName]
             if {$layer_name eq $grid(strap_layer) && [$box getDY] > [$box getDX]} {
-                lappend straps [list [$box xMin] [$box xMax]]
+                lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
             } elseif {$layer_name eq $grid(edge_layer) && $in_margin} {
                 dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
             }
@@ -116,9 +116,11 @@ foreach net {VDD VSS} {
         foreach gap $gaps {
             lassign $gap start end
             odb::dbSBox_create $wire $edge_layer $start $low $end $high STRIPE
+            # A strap that stops short of the margin gets no via, or the
+            # via's TopMetal1 would stand a notch away from its end.
             foreach strap $straps {
-                lassign $strap left right
-                if {$left >= $start && $right <= $end} {
+                lassign $strap left right bottom top
+                if {$left >= $start && $right <= $end && $bottom <= $low && $top >= $high} {
                     odb::dbSBox_create $wire $edge_via [expr {($left + $right) / 2}] [expr {($low + $high) / 2}] STRIPE
                 }
             }
