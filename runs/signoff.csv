@@ -9,17 +9,17 @@ kediri_doa,bench_latency_cycles,5510
 kediri_doa,bench_mbist_cycles,2572
 kediri_doa,bench_quarter_end_ns,785598
 kediri_doa,bench_quarter_start_ns,415715
-kediri_doa,cell_area_um2,962753
+kediri_doa,cell_area_um2,961948
 kediri_doa,core_area_um2,3.24874e+06
 kediri_doa,die_area_um2,3.42768e+06
 kediri_doa,excepted_endpoints,7476
 kediri_doa,exceptions,43
-kediri_doa,hold_slack_ns,0.095485
+kediri_doa,hold_slack_ns,0.090271
 kediri_doa,lane_detection_cycles,2384.25
 kediri_doa,max_delays_ns,7
 kediri_doa,period_ns,7.272
-kediri_doa,power_mw,57.2678
-kediri_doa,setup_slack_ns,0.252983
+kediri_doa,power_mw,57.1957
+kediri_doa,setup_slack_ns,0.506664
 kediri_doa,synth_cells,43407
 kediri_doa,timed_endpoints,56755
-kediri_doa,wire_length_um,3.35105e+06
+kediri_doa,wire_length_um,3.34585e+06
