@@ -1,12 +1,17 @@
 Hand-off views, first look
 ==========================
 
-We rebuilt the layout with ``make final views gds pictures THREADS=4`` from
-the content of commit 09d6765, whose layout inputs are those of the sign-off
-run, then ran ``make handoff-open THREADS=4`` at commit 9a27513 of this
-branch. It collects the hand-off folder and opens the views once, as chip
-integration would. The power reports in the folder come from the run recorded in
-"Power on the routed netlist".
+We ran ``make handoff-open THREADS=2`` at commit da1c98d, which differs
+from 4eb7313 only in the tools notes. It collects the hand-off folder and
+opens the views once, as chip integration would. The layout it read is that
+of the sign-off run on the content of commit 4eb7313 (runs/signoff.rst),
+with the closed Metal5 edge segments of the power grid and the metal and
+Activ fill in the GDS. Its routed database, DEF and netlist are byte for
+byte those of the sign-off run's build. The two GDS files have the same
+size and differ only in the write dates of the library and structure
+headers. The power reports in the folder come from the run recorded in
+"Power on the routed netlist", which ``make handoff-open`` found current
+and read again.
 
 Folder
 ------
@@ -25,8 +30,8 @@ lists them in ``SHA256SUMS``:
      - routed database and DEF
      - 120 MB, 75 MB
    * - ``final.gds``
-     - merged GDS
-     - 76 MB
+     - merged GDS with metal and Activ fill
+     - 106 MB
    * - ``final.v``
      - routed netlist
      - 10.7 MB
@@ -41,14 +46,17 @@ lists them in ``SHA256SUMS``:
      - 95 kB
    * - ``func.sdc``, ``shift.sdc``, ``mbist.sdc``
      - constraints of the three modes
-     - 4 to 5 kB
+     - 3.8 to 4.8 kB
    * - ``full_load.rpt``, ``quarter.rpt``, ``idle.rpt``
      - power reports
      - 1 kB
 
 The three SPEF files are one nominal extraction with the capacitance unit
 scaled (1.12 at slow, 1.0 at typical, 0.88 at fast), so they differ only in
-their header.
+their header. The fill adds 30 MB to the GDS (76 MB before it). It is drawn
+on the fill datatype (22) of Metal1 to Metal5, TopMetal1 and Activ, and
+nothing is drawn on TopMetal2. The database, the DEF and the SPEF do not
+contain it.
 
 Abstract and timing views in an empty top
 -----------------------------------------
@@ -85,20 +93,23 @@ clock arrival, so each clock got a virtual twin for the SoC's flops on the
 far side of each interface.
 
 The view carries the clock tree as clock-tree arcs on each clock pin. The
-timer's latency report adds them in, with the 5% derates:
+timer's latency report adds them in, with the 5% derates (rising edges):
 
 .. code-block:: text
 
-    Clock clk      rise  2.038 (min)  2.395 (max) latency, 0.357 skew
-    Clock pclk     rise  0.947 (min)  1.025 (max) latency, 0.078 skew
+    Clock clk
+      2.050   2.398 latency
+              0.348 skew
+    Clock pclk
+      0.916   0.990 latency
+              0.074 skew
 
 We timed the ports twice. With ideal clocks the timer puts the block's
-registers on the clock edge and its clock pins the insertion delay earlier
-(-1.92 ns at the clk pin for setup capture, -2.26 ns for launch), and the
-SoC's flops sit on the edge. With propagated clocks the block's pins see the
-edge after the clock port's driver, its registers the insertion delay from
-the view, and the SoC's flops were set to the middle of the range (2.216 ns
-for clk, 0.986 ns for pclk). Slack in ns at the slow corner:
+registers on the clock edge and its clock pins the insertion delay earlier,
+and the SoC's flops sit on the edge. With propagated clocks the block's pins
+see the edge after the clock port's driver, its registers the insertion
+delay from the view, and the SoC's flops were set to the middle of the range
+(2.224 ns for clk, 0.953 ns for pclk). Slack in ns at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -113,91 +124,93 @@ for clk, 0.986 ns for pclk). Slack in ns at the slow corner:
      - Worst setup endpoint
    * - snapshots in
      - 50
-     - 1.326
-     - 0.707
-     - 1.145
-     - 0.526
+     - 1.400
+     - 0.723
+     - 1.223
+     - 0.546
      - ``snap_valid``
    * - snapshots out
      - 1
-     - 1.122
-     - 0.734
-     - 0.941
-     - 0.552
+     - 1.273
+     - 0.754
+     - 1.096
+     - 0.577
      - ``snap_ready``
    * - results in
      - 1
-     - 1.332
-     - 0.857
-     - 1.151
-     - 0.676
+     - 1.380
+     - 0.856
+     - 1.203
+     - 0.678
      - ``res_ready``
    * - results out
      - 66
-     - 2.312
-     - 0.688
-     - 2.130
-     - 0.506
-     - ``res_data[55]``
+     - 2.332
+     - 0.667
+     - 2.155
+     - 0.490
+     - ``res_data[53]``
    * - APB in
      - 47
-     - 8.381
+     - 8.372
      - 0.475
-     - 8.338
-     - 0.432
+     - 8.332
+     - 0.435
      - ``psel``
    * - APB out
      - 34
-     - 10.417
-     - 0.409
-     - 10.375
-     - 0.366
+     - 10.421
+     - 0.408
+     - 10.380
+     - 0.368
      - ``prdata[16]``
    * - scan in
      - 8
-     - 3.003
-     - 0.685
-     - 2.821
-     - 0.634
-     - ``scan_in[6]``
+     - 2.986
+     - 0.677
+     - 2.810
+     - 0.636
+     - ``scan_in[3]``
    * - test out
      - 10
-     - 2.002
-     - 0.708
-     - 1.820
-     - 0.527
+     - 1.906
+     - 0.737
+     - 1.729
+     - 0.615
      - ``scan_out[5]``
    * - resets, BIST mode
      - 3
-     - 6.743
+     - 7.360
      - no check
-     - 6.798
+     - 7.419
      - no check
-     - ``rst_n``
+     - ``presetn``
 
 Every interface meets its budget in both readings, and they agree within
 0.18 ns. The propagated reading is the lower, because it places the SoC's
 flops at the middle of the block's insertion range where the ideal one
 lines them up with the block's registers exactly. The tightest port is
-``snap_ready``, with 0.94 ns to spare on its 3.3 ns budget:
+``snap_ready``, with 1.10 ns to spare on its 3.3 ns budget:
 
 .. code-block:: text
 
     Startpoint: u_block (rising edge-triggered flip-flop clocked by clk)
     Endpoint: snap_ready (output port clocked by clk_soc)
                        0.07    0.07   clock network delay (propagated)
-       0.01    0.10    4.98    5.05 ^ u_block/snap_ready (kediri_doa)
-                       2.22    9.49   clock network delay (ideal)
-                      -3.30    5.99   output external delay
-                               0.94   slack (MET)
+       0.01    0.06    4.83    4.90 v u_block/snap_ready (kediri_doa)
+                       2.22    9.50   clock network delay (ideal)
+                      -3.30    6.00   output external delay
+                               1.10   slack (MET)
 
 Hold at the APB outputs is the smallest, 0.37 ns at ``pslverr`` with a
 minimum output delay of 0. ``test_mode`` and ``scan_en`` are held at 0 in
-this mode and were not timed.
+this mode and were not timed. The reset group's worst endpoint is now
+``presetn``, and its slack is larger than the 7.0 ns maximum delay because
+the slow view gives that pin a setup arc of -0.44 ns.
 
-At the fast corner the latency report read 0.833 to 1.009 ns for ``clk``
-and 0.394 to 0.428 ns for ``pclk``, and the SoC's flops were set to 0.921
-and 0.411 ns. Slack in ns:
+At the fast corner the latency report read 0.841 to 1.019 ns for ``clk``
+and 0.385 to 0.418 ns for ``pclk``, and the SoC's flops were set to 0.930
+and 0.401 ns. Slack in ns:
 
 .. list-table::
    :header-rows: 1
@@ -212,69 +225,69 @@ and 0.411 ns. Slack in ns:
      - Worst hold endpoint
    * - snapshots in
      - 50
-     - 2.808
-     - 0.261
-     - 2.720
-     - 0.171
+     - 2.825
+     - 0.276
+     - 2.735
+     - 0.185
      - ``snap_last``
    * - snapshots out
      - 1
-     - 2.804
-     - 0.264
-     - 2.715
-     - 0.175
+     - 2.872
+     - 0.266
+     - 2.782
+     - 0.176
      - ``snap_ready``
    * - results in
      - 1
-     - 2.651
-     - 0.310
-     - 2.562
-     - 0.221
+     - 2.676
+     - 0.317
+     - 2.586
+     - 0.227
      - ``res_ready``
    * - results out
      - 66
-     - 3.054
-     - 0.251
-     - 2.965
-     - 0.163
-     - ``res_data[12]``
+     - 3.068
+     - 0.239
+     - 2.978
+     - 0.148
+     - ``res_data[13]``
    * - APB in
      - 47
-     - 10.473
-     - 0.154
-     - 10.455
-     - 0.136
-     - ``pwdata[23]``
+     - 10.472
+     - 0.156
+     - 10.454
+     - 0.139
+     - ``pwdata[14]``
    * - APB out
      - 34
      - 11.304
      - 0.131
-     - 11.286
-     - 0.112
+     - 11.287
+     - 0.113
      - ``pslverr``
    * - scan in
      - 8
-     - 3.719
-     - 0.212
-     - 3.630
-     - 0.189
+     - 3.715
+     - 0.210
+     - 3.624
+     - 0.193
      -
    * - test out
      - 10
-     - 3.410
+     - 3.387
      - 0.242
-     - 3.321
-     - 0.175
+     - 3.297
+     - 0.187
      -
    * - resets, BIST mode
      - 3
-     - 6.913
+     - 7.173
      - no check
-     - 6.928
+     - 7.189
      - no check
      -
 
-Hold binds at the fast corner, with 0.11 to 0.22 ns left on every
+Hold binds at the fast corner, with 0.11 to 0.23 ns left on every
 interface. The SoC's flops were set to the block's insertion delay at each
 corner separately. A SoC tree that tracks the block's tree less closely
 from corner to corner eats into this margin, most of all on the APB and
@@ -294,7 +307,9 @@ the pin and label layers from the platform's layer map:
     gds-pins PASS: outline and all 226 pins agree
 
 Each LEF pin shape has a pin shape of its own in the top cell, every label
-lies on its pin, and the 12 supply labels sit on the 12 landing pads. A
+lies on its pin, and the 12 supply labels sit on the 12 landing pads. The
+GDS read here is the filled one, and the outline and pins agree as they did
+before the fill. A
 first version walked every cell below the top for pin shapes and took 30
 minutes, because each standard cell carries its own, so the check now reads
 only the top cell's shapes (3 s).
@@ -302,8 +317,9 @@ only the top cell's shapes (3 s).
 Checks seen to fail
 -------------------
 
-Both scripts were run once on damaged copies of the views in
-``/var/cache/wt_handoff_out``:
+Both scripts were run once on damaged copies of the views of the layout
+of 09d6765, before the grid change and the fill, in
+``/var/cache/wt_handoff_out``. They were not repeated on the final views:
 
 .. code-block:: text
 
@@ -339,3 +355,7 @@ Not looked at
 - The top has no wire between its ports and the block's pins, and no
   parasitics were read. The DEF, the routed database and the SPEF were
   copied and checksummed but not opened.
+- The fill was not looked at here beyond the pin comparison. Its density
+  and its coupling to the wires are in "Metal fill and density".
+- TopMetal2 over the block was not checked from the SoC's side. The block
+  draws none, and the kit's minimum of 25% (TM2.c) is left to the SoC.
