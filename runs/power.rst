@@ -1,14 +1,21 @@
 Power on the routed netlist
 ===========================
 
-We ran ``make power-ratios THREADS=4 SIMULATION_THREADS=4`` on the layout
-rebuilt from the content of commit 09d6765 (the sign-off layout). Each of
-the three bench runs first goes on the RTL to print its window, then on the
-routed netlist with activity recorded over that window, and the router's
-timer reports power at the typical corner (``typ_1p20V_25C``) with the
-typical extraction. Every one of the 193,978 cell pins took its activity
-from the simulation, and the netlist runs checked their result words with 0
-errors.
+These reports are from ``make power-ratios`` on the routed netlist of the
+final layout, the one of the sign-off run on the content of commit 4eb7313
+(runs/signoff.rst). The netlist, database and typical SPEF that the power
+step hashes are those of the hand-off folder, and the sign-off run's own
+``make power-ratios`` step wrote the same three reports line for line. Each
+of the three bench runs first goes on the RTL to print its window, then on
+the routed netlist with activity recorded over that window, and the
+router's timer reports power at the typical corner (``typ_1p20V_25C``) with
+the typical extraction. Every one of the 193,971 cell pins took its activity
+from the simulation, and the netlist runs checked 37, 16 and 0 result words
+with 0 errors.
+
+The layout carries the closed Metal5 edge segments of the power grid. The
+metal and Activ fill is added to the GDS alone, after the extraction, so it
+is not in these figures.
 
 Runs
 ----
@@ -48,32 +55,33 @@ registers, combinational cells and macros. Excerpt of ``full_load.rpt``:
     Group                  Internal  Switching    Leakage      Total
                               Power      Power      Power      Power (Watts)
     ----------------------------------------------------------------
-    Sequential           1.1974e-02 1.9255e-03 5.1944e-06 1.3905e-02  27.6%
-    Combinational        4.4517e-03 1.0353e-02 5.6763e-06 1.4810e-02  29.4%
-    Clock                1.1453e-02 5.3113e-03 2.6440e-06 1.6767e-02  33.3%
-    Macro                4.8702e-03 3.3202e-05 1.2871e-06 4.9047e-03   9.7%
+    Sequential           1.1968e-02 1.9156e-03 5.1918e-06 1.3889e-02  27.6%
+    Combinational        4.4174e-03 1.0332e-02 5.6525e-06 1.4755e-02  29.3%
+    Clock                1.1453e-02 5.3166e-03 2.6440e-06 1.6773e-02  33.3%
+    Macro                4.8702e-03 3.3029e-05 1.2871e-06 4.9045e-03   9.7%
+    Pad                  0.0000e+00 0.0000e+00 0.0000e+00 0.0000e+00   0.0%
     ----------------------------------------------------------------
-    Total                3.2750e-02 1.7623e-02 1.4802e-05 5.0388e-02 100.0%
+    Total                3.2709e-02 1.7597e-02 1.4775e-05 5.0321e-02 100.0%
 
 Of ``quarter.rpt``:
 
 .. code-block:: text
 
-    Sequential           3.4115e-03 4.9441e-04 5.1627e-06 3.9111e-03  25.6%
-    Combinational        1.1148e-03 2.5861e-03 5.6759e-06 3.7066e-03  24.2%
-    Clock                4.9738e-03 2.3224e-03 2.7056e-06 7.2989e-03  47.7%
-    Macro                3.7824e-04 8.4643e-06 1.2871e-06 3.8799e-04   2.5%
-    Total                9.8784e-03 5.4113e-03 1.4831e-05 1.5305e-02 100.0%
+    Sequential           3.4098e-03 4.9181e-04 5.1599e-06 3.9067e-03  25.5%
+    Combinational        1.1065e-03 2.5805e-03 5.6514e-06 3.6926e-03  24.1%
+    Clock                4.9738e-03 2.3298e-03 2.7056e-06 7.3063e-03  47.8%
+    Macro                3.7824e-04 8.4255e-06 1.2871e-06 3.8795e-04   2.5%
+    Total                9.8683e-03 5.4105e-03 1.4804e-05 1.5294e-02 100.0%
 
 Of ``idle.rpt``:
 
 .. code-block:: text
 
-    Sequential           5.0009e-04 4.1501e-10 4.8616e-06 5.0495e-04  11.1%
-    Combinational        4.2470e-11 5.6388e-11 5.5423e-06 5.5424e-06   0.1%
-    Clock                2.7375e-03 1.2898e-03 2.7270e-06 4.0300e-03  88.7%
+    Sequential           5.0010e-04 3.9760e-10 4.8584e-06 5.0496e-04  11.1%
+    Combinational        4.2392e-11 5.5897e-11 5.5191e-06 5.5192e-06   0.1%
+    Clock                2.7376e-03 1.2980e-03 2.7270e-06 4.0382e-03  88.8%
     Macro                0.0000e+00 0.0000e+00 1.2871e-06 1.2871e-06   0.0%
-    Total                3.2376e-03 1.2898e-03 1.4418e-05 4.5418e-03 100.0%
+    Total                3.2377e-03 1.2980e-03 1.4392e-05 4.5500e-03 100.0%
 
 In mW:
 
@@ -90,25 +98,25 @@ In mW:
      - Standard cells
    * - full load
      - 16.77
-     - 13.91
-     - 14.81
+     - 13.89
+     - 14.76
      - 4.90
-     - 50.39
-     - 45.48
+     - 50.32
+     - 45.42
    * - quarter rate
-     - 7.30
+     - 7.31
      - 3.91
-     - 3.71
+     - 3.69
      - 0.39
-     - 15.31
-     - 14.92
+     - 15.29
+     - 14.91
    * - idle
-     - 4.03
+     - 4.04
      - 0.50
      - 0.01
      - 0.00
-     - 4.54
-     - 4.54
+     - 4.55
+     - 4.55
 
 At idle the clock tree is 89% of the total, which we take to be the
 ungated trunk and stub up to the root gates and the ungated branch of
@@ -124,9 +132,9 @@ The ratios compare standard-cell power, the total less the macros:
 .. code-block:: text
 
     standard-cell power, typical corner
-      full_load    45.483 mW
-      quarter      14.917 mW
-      idle          4.541 mW
+      full_load    45.416 mW
+      quarter      14.906 mW
+      idle          4.549 mW
     power-ratios PASS: idle 10.0% of full load (limit 15%); quarter 32.8% of full load (limit 40%)
 
 .. list-table::
