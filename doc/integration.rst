@@ -37,6 +37,9 @@ Abstract
        whole die
    * - Free for the SoC
      - TopMetal2, over the whole die
+   * - Fill
+     - Metal1 to Metal5, TopMetal1 and Activ on datatype 22, floating,
+       none on TopMetal2
    * - Signal pins
      - 224, on the west, south and east edges, none on the north
    * - Supply pins
@@ -47,6 +50,20 @@ rectangle at the die edge, 0.2 um wide and 0.72 um deep, on Metal2 to
 Metal5. The LEF carries antenna figures for every signal pin (a gate area
 on 110 inputs and a diffusion area on all outputs), so the SoC's antenna
 check can count the block's side of each net.
+
+The GDS carries metal and Activ fill on the kit's fill datatype (22) of
+Metal1 to Metal5, TopMetal1 and Activ. The fill keeps 2 um inside the die
+edge, 5 um clear of every signal pin and 10 um clear of the twelve landing
+pads on Metal5 and TopMetal1, where the SoC's TopMetal2 taps land. It
+floats, and the DEF, the database and the SPEF do not contain it. With the
+fill, every layer that the block draws meets the kit's density limits over
+the die and over each 800 um window, as measured in "Metal fill and
+density" (section Density before and after fill).
+
+The block draws no TopMetal2. Rule TM2.c asks for at least 25% TopMetal2
+over the die, and TopMetal2 over the block belongs to the SoC. The SoC's
+own TopMetal2 routing, supply taps and fill must therefore bring TopMetal2
+over the block's area to the kit's density.
 
 The table below was printed by ``scripts/lef_pins.py`` from the LEF of the
 hand-off build. Bits of one bus on one side are one row, with the number of
@@ -207,9 +224,10 @@ Supply
 The block has one supply, ``VDD`` at 1.2 V nominal, and ``VSS``. The
 landing pads below are each rail's only pins. They sit on the ends of the
 TopMetal1 strap pairs at 1/6, 1/2 and 5/6 of the core width, on the south
-and the north edge, and a 10 um Metal5 segment of each rail joins them to
-the vertical straps (3 um at a 33 um pitch). The coordinates were printed by
-the same script from the LEF:
+and the north edge. Along each edge a 10 um Metal5 segment of each rail
+runs over the whole span of that rail's vertical straps (3 um at a 33 um
+pitch), across the macro halos too, and joins the pads to every strap. The
+coordinates were printed by the same script from the LEF:
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +361,9 @@ Declare the two clocks asynchronous to each other in the SoC's
 constraints. Every crossing between them lies inside the block and is
 synchronized there.
 
-The ``clk`` tree inside the block, SRAM clock pins included, measured by
-``make clock-tree`` on the final layout with extracted parasitics:
+The ``clk`` tree inside the block, SRAM clock pins included, as the check
+of the routed tree measured it on extracted parasitics in the sign-off run
+on the content of commit 4eb7313 (runs/signoff.rst):
 
 .. list-table::
    :header-rows: 1
@@ -355,16 +374,16 @@ The ``clk`` tree inside the block, SRAM clock pins included, measured by
      - Skew
      - Limit
    * - slow_1p08V_125C
-     - 2.35 ns
-     - 0.285 ns
+     - 2.367 ns
+     - 0.287 ns
      - 3.0 ns, 0.6 ns
    * - typ_1p20V_25C
-     - 1.48 ns
+     - 1.489 ns
      - 0.192 ns
      -
    * - fast_1p32V_m40C
-     - 0.99 ns
-     - 0.141 ns
+     - 1.000 ns
+     - 0.143 ns
      -
 
 Sign-off's own clock check read 2.30 ns of latency and 0.259 ns of skew at
@@ -377,8 +396,8 @@ The timing views carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the ``clk`` and ``pclk`` pins, and every
 setup, hold and clock-to-output arc already includes it. With the 5% timing
 derates, the timer's latency report on the slow view in the empty top read
-2.038 to 2.395 ns for ``clk`` and 0.947 to 1.025 ns for ``pclk``, and on
-the fast view 0.833 to 1.009 ns and 0.394 to 0.428 ns. The SoC's
+2.050 to 2.398 ns for ``clk`` and 0.916 to 0.990 ns for ``pclk``, and on
+the fast view 0.841 to 1.019 ns and 0.385 to 0.418 ns. The SoC's
 tree builder must take these arcs as the sink's insertion delay, or the pin
 must be given a matching latency by hand. With ideal clocks the timer puts
 the block's registers on the clock edge and its clock pins that much
@@ -407,26 +426,26 @@ minimum delay is 0.
      - 3.3 ns
      - 3.3 ns
      - sg13g2_buf_2, 10 fF
-     - 1.145 ns in, 0.941 ns out
+     - 1.223 ns in, 1.096 ns out
    * - ``res_ready``, ``res_valid``, ``res_data``, ``res_last``
      - clk
      - 3.6 ns
      - 3.6 ns
      - sg13g2_buf_2, 20 fF on outputs
-     - 1.151 ns in, 2.130 ns out
+     - 1.203 ns in, 2.155 ns out
    * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,
        ``prdata``, ``pready``, ``pslverr``
      - pclk
      - 8.0 ns
      - 8.0 ns
      - sg13g2_buf_2, 10 fF
-     - 8.338 ns in, 10.375 ns out
+     - 8.332 ns in, 10.380 ns out
    * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``mbist_done``, ``mbist_fail``
      - clk
      - 2.909 ns
      - 2.909 ns
      - sg13g2_buf_2, 10 fF
-     - 2.821 ns in, 1.820 ns out
+     - 2.810 ns in, 1.729 ns out
    * - ``scan_in[7]``, ``scan_out[7]``
      - pclk
      - 8.0 ns
@@ -438,12 +457,14 @@ minimum delay is 0.
      - maximum delay 7.0 ns, no hold check
      -
      - sg13g2_buf_2
-     - 6.798 ns
+     - 7.419 ns
 
 The slack column is the worst setup slack of each group when the slow view
 was timed in an empty top with propagated clocks and the SoC's flops at the
-middle of the block's insertion range. Hold binds on the fast view, timed
-the same way:
+middle of the block's insertion range. The reset row's slack is larger
+than its 7.0 ns maximum delay because the slow view gives ``presetn`` a
+setup arc of -0.44 ns.
+Hold binds on the fast view, timed the same way:
 
 .. list-table::
    :header-rows: 1
@@ -453,17 +474,17 @@ the same way:
      - Hold slack, fast
      - Hold slack, slow
    * - snapshots in, out
-     - 0.171 ns, 0.175 ns
-     - 0.526 ns, 0.552 ns
+     - 0.185 ns, 0.176 ns
+     - 0.546 ns, 0.577 ns
    * - results in, out
-     - 0.221 ns, 0.163 ns
-     - 0.676 ns, 0.506 ns
+     - 0.227 ns, 0.148 ns
+     - 0.678 ns, 0.490 ns
    * - APB in, out
-     - 0.136 ns, 0.112 ns
-     - 0.432 ns, 0.366 ns
+     - 0.139 ns, 0.113 ns
+     - 0.435 ns, 0.368 ns
    * - test ports in, out
-     - 0.189 ns, 0.175 ns
-     - 0.634 ns, 0.527 ns
+     - 0.193 ns, 0.187 ns
+     - 0.636 ns, 0.615 ns
 
 The SoC's flops were balanced to the block at each corner separately. Any
 mismatch between the SoC's tree and the block's from one corner to another
@@ -641,21 +662,21 @@ simulator over each run's window (``make power-ratios``):
    * - full load
      - 47,685, back to back
      - 43,250 a second (one every 3,179 cycles)
-     - 50.39 mW
-     - 45.48 mW
+     - 50.32 mW
+     - 45.42 mW
      - 16.77 mW
    * - quarter rate
      - 50,864
      - 10,810 a second (one every 12,716 cycles)
-     - 15.31 mW
-     - 14.92 mW
-     - 7.30 mW
+     - 15.29 mW
+     - 14.91 mW
+     - 7.31 mW
    * - idle
      - 19,999, RUN set
      - none
-     - 4.54 mW
-     - 4.54 mW
-     - 4.03 mW
+     - 4.55 mW
+     - 4.55 mW
+     - 4.04 mW
 
 Idle is 10.0% and the quarter rate 32.8% of full-load cell power, against
 limits of 15% and 40%. Sign-off's own power check read 57.3 mW over the
@@ -685,7 +706,8 @@ Views
      - abstract, pins and blockages
      - the router, against the kit's technology and cell LEF
    * - ``final.gds``
-     - merged layout, top cell ``kediri_doa``
+     - merged layout with metal and Activ fill on datatype 22, top cell
+       ``kediri_doa``
      - KLayout's Python module, outline and pins against the LEF
    * - ``final.v``, ``final.def``, ``final.odb``
      - routed netlist, DEF and database
@@ -713,6 +735,10 @@ These figures are estimates:
   timing views, with no wire between the top's ports and the block's pins.
 - The three SPEF files are one nominal extraction with the capacitance
   scaled, not the kit's own corner extractions.
+- The SPEF and the timing views do not see the fill. Its coupling was
+  bounded by a second extraction with the fill grounded, which left the
+  flow's worst setup path at +0.006 ns and raised hold slack ("Metal fill
+  and density", section Coupling to the fill).
 - Power is at the typical corner only, and the typical view is the only
   typical timing. Neither was checked against a slow or fast figure.
 - The IR split assumes that static drop scales in proportion to load and
