@@ -10,13 +10,28 @@ These notes give what chip integration needs to place, power, clock, time
 and test it. ``make handoff`` collects every view into
 ``build/kediri_doa/handoff/`` with a list of SHA-256 checksums.
 
-The figures come from three records. Sign-off figures are those of
-"Sign-off on the frozen outline", one ``make signoff`` run on the content of
-commit 77bc248, which also gives the clock-tree figures of the README's
-targets table. Power figures are from "Power on the routed netlist", and the
-figures seen from the SoC's side from "Hand-off views, first look". The
-layout behind the last two was rebuilt from the same inputs as the signed-off
-one.
+The layout described here is that of the sign-off run on the content of
+commit 4eb7313 (runs/signoff.rst). Its power grid has the Metal5 edge
+segments closed over the macro halos, and its GDS carries metal and Activ
+fill. That run was stopped before its DRC finished and wrote no report, so
+this layout has no sign-off verdict yet. Every sign-off check that finished
+before the stop passed (``slack``, ``clocks``, ``power``, ``ir`` and ``lvs``
+among them), but their figures were not written out. The project's own
+checks, which ``make signoff`` runs first, all passed, and the clock-tree
+figures below are theirs. The last complete sign-off is "Sign-off on the
+frozen outline", SIGNOFF PASS on the content of commit 77bc248, before the
+grid change and the fill. Where these notes quote a sign-off figure, it is
+from that run and is marked so.
+
+The block draws no TopMetal2, so sign-off's density rule TM2.c, a
+chip-level minimum, can't pass on the block alone. The project lists that
+rule in its pending list as the sign-off command's fault, and a complete run
+that fails nothing else ends SIGNOFF OPEN, not PASS. Abstract below says
+what this asks of the SoC.
+
+Power figures are from "Power on the routed netlist", and the figures seen
+from the SoC's side from "Hand-off views, first look". Both read the layout
+of 4eb7313.
 
 Abstract
 --------
@@ -60,10 +75,10 @@ fill, every layer that the block draws meets the kit's density limits over
 the die and over each 800 um window, as measured in "Metal fill and
 density" (section Density before and after fill).
 
-The block draws no TopMetal2. Rule TM2.c asks for at least 25% TopMetal2
-over the die, and TopMetal2 over the block belongs to the SoC. The SoC's
-own TopMetal2 routing, supply taps and fill must therefore bring TopMetal2
-over the block's area to the kit's density.
+The block draws no TopMetal2, which belongs to the SoC over the whole die.
+The kit's rule TM2.c sets a chip-level minimum of 25% TopMetal2, so the
+SoC's own TopMetal2 routing, supply taps and fill must bring TopMetal2 over
+the block's area to the kit's density.
 
 The table below was printed by ``scripts/lef_pins.py`` from the LEF of the
 hand-off build. Bits of one bus on one side are one row, with the number of
@@ -302,13 +317,21 @@ coordinates were printed by the same script from the LEF:
 The SoC must place a TopMetal2 tap of its own grid over each of the twelve
 pads, joined to the pad by a TopVia2 array that fills as much of the
 14 x 14 um as the rules allow, with ``VDD`` taps over ``VDD`` pads and
-``VSS`` taps over ``VSS`` pads. Sign-off's IR check fed each rail through its
-six pads as ideal sources, so a pad left without a tap, or a small via
-array, breaks the assumption behind the figure below.
+``VSS`` taps over ``VSS`` pads. The project's drop map and sign-off's IR
+check both feed each rail through its six pads as ideal sources, so a pad
+left without a tap, or a small via array, breaks the assumption behind the
+figure below.
 
 Static IR drop has a budget of 2% at 1.25 times full-load power, shared
-between the block and the SoC. Static drop scales with current, so the
-block's sign-off figure at full load is scaled by 1.25:
+between the block and the SoC. The sign-off ``ir`` check passed on this
+layout but its figure was not written out, so the block's part below is the
+project's own drop map of the same layout (``make closure``, "Closure at the
+signed-off layout", section Static drop). It reads 10.5 mV (0.87%) on
+``VDD`` and 10.2 mV (0.85%) on ``VSS`` at full load, against 19.5 and
+60.1 mV before the edge segments were closed over the macro halos. On that
+earlier grid sign-off read 12.4 mV where the map read 60.1 mV, so we take
+the map as the more pessimistic of the two. Static drop scales with
+current, so the worse rail's figure at full load is scaled by 1.25:
 
 .. list-table::
    :header-rows: 1
@@ -318,24 +341,24 @@ block's sign-off figure at full load is scaled by 1.25:
      - At full load
      - At 1.25 x full load
      - Source
-   * - Block, pads to cells (sign-off ``ir``)
-     - 1.03% (12.4 mV)
-     - 1.29% (15.5 mV)
+   * - Block, pads to cells (``make closure``, ``VDD``)
+     - 0.87% (10.5 mV)
+     - 1.09% (13.1 mV)
      - measured, scaled
    * - SoC, supply to the taps
-     - 0.57% (6.8 mV)
-     - 0.71% (8.5 mV)
+     - 0.73% (8.7 mV)
+     - 0.91% (10.9 mV)
      - left of the budget
    * - Total
      - 1.60% (19.2 mV)
      - 2.00% (24.0 mV)
      - budget
 
-The SoC therefore has 0.71% (8.5 mV) at 1.25 times full load, or 0.57% at
+The SoC therefore has 0.91% (10.9 mV) at 1.25 times full load, or 0.73% at
 full load, from its supply down to the block's pads. Sign-off's power check
-gives 57.3 mW over the full-load window, which is 48 mA from 1.2 V, or 60 mA
-at 1.25 times full load, about 8 and 10 mA a pad if the pads share it
-evenly. The sharing between pads was not measured.
+gave 57.3 mW over the full-load window in the run on 77bc248, which is
+48 mA from 1.2 V, or 60 mA at 1.25 times full load, about 8 and 10 mA a pad
+if the pads share it evenly. The sharing between pads was not measured.
 
 Clocks
 ------
@@ -386,11 +409,13 @@ on the content of commit 4eb7313 (runs/signoff.rst):
      - 0.143 ns
      -
 
-Sign-off's own clock check read 2.30 ns of latency and 0.259 ns of skew at
-the slow corner. The CFAR block's flops that launch the snapshots and the
-point-cloud buffer's flops that take the results must be balanced to this
-insertion delay, because the port budgets below assume that the flops on
-both sides of each interface see the same clock edge.
+In the run on 77bc248 sign-off's own clock check read 2.30 ns of latency
+and 0.259 ns of skew at the slow corner. The run on 4eb7313 passed that
+check without writing its figures. The CFAR block's flops that launch the
+snapshots and the point-cloud buffer's flops that take the results must be
+balanced to the block's insertion delay, because the port budgets below
+assume that the flops on both sides of each interface see the same clock
+edge.
 
 The timing views carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the ``clk`` and ``pclk`` pins, and every
@@ -680,7 +705,8 @@ simulator over each run's window (``make power-ratios``):
 
 Idle is 10.0% and the quarter rate 32.8% of full-load cell power, against
 limits of 15% and 40%. Sign-off's own power check read 57.3 mW over the
-same full-load window, and the supply figures above use that value.
+same full-load window in the run on 77bc248, and the supply figures above
+use that value.
 
 Views
 -----
@@ -741,7 +767,8 @@ These figures are estimates:
   and density", section Coupling to the fill).
 - Power is at the typical corner only, and the typical view is the only
   typical timing. Neither was checked against a slow or fast figure.
-- The IR split assumes that static drop scales in proportion to load and
-  that every pad gets a tap of its own.
-- The insertion delays at the typical and fast corners come from the
-  flow's clock-tree report, not from sign-off, which read the slow one.
+- The IR split rests on the project's drop map, not on sign-off, whose
+  figure for this layout was not recorded. It assumes that static drop
+  scales in proportion to load and that every pad gets a tap of its own.
+- The clock-tree table comes from the project's check of the routed tree,
+  not from sign-off, whose clock check reads the slow corner alone.
