@@ -155,9 +155,9 @@ The ratios compare standard-cell power, the total less the macros:
      - 7.2 points
 
 Both equal the figures that ``make signoff`` printed in the sign-off run on
-4eb7313. With dynamic power in
-proportion to the work the quarter rate would be about 0.25 + 0.75 x 0.10 =
-32.5% of full load, which is within 0.3 points of the measured value.
+4eb7313. With dynamic power in proportion to the work the quarter rate
+would be about 0.25 + 0.75 x 0.10 = 32.5% of full load, which is within 0.3
+points of the measured value.
 
 Left out
 --------
