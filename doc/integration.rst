@@ -23,11 +23,10 @@ frozen outline", SIGNOFF PASS on the content of commit 77bc248, before the
 grid change and the fill. Where these notes quote a sign-off figure, it is
 from that run and is marked so.
 
-The block draws no TopMetal2, so sign-off's density rule TM2.c, a
-chip-level minimum, can't pass on the block alone. The project lists that
-rule in its pending list as the sign-off command's fault, and a complete run
-that fails nothing else ends SIGNOFF OPEN, not PASS. Abstract below says
-what this asks of the SoC.
+Sign-off's density rule TM2.c, a chip-level TopMetal2 minimum, can't pass
+on the block alone (see Abstract). The project lists that rule in its
+pending list as the sign-off command's fault, so a complete run that fails
+nothing else ends SIGNOFF OPEN, not PASS.
 
 Power figures are from "Power on the routed netlist", and the figures seen
 from the SoC's side from "Hand-off views, first look". Both read the layout
@@ -488,8 +487,7 @@ The slack column is the worst setup slack of each group when the slow view
 was timed in an empty top with propagated clocks and the SoC's flops at the
 middle of the block's insertion range. The reset row's slack is larger
 than its 7.0 ns maximum delay because the slow view gives ``presetn`` a
-setup arc of -0.44 ns.
-Hold binds on the fast view, timed the same way:
+setup arc of -0.44 ns. Hold binds on the fast view, timed the same way:
 
 .. list-table::
    :header-rows: 1
@@ -763,8 +761,9 @@ These figures are estimates:
   scaled, not the kit's own corner extractions.
 - The SPEF and the timing views do not see the fill. Its coupling was
   bounded by a second extraction with the fill grounded, which left the
-  flow's worst setup path at +0.006 ns and raised hold slack ("Metal fill
-  and density", section Coupling to the fill).
+  worst setup path at +0.006 ns in the flow's own extraction, which reads
+  below sign-off's, and raised hold slack ("Metal fill and density",
+  section Coupling to the fill).
 - Power is at the typical corner only, and the typical view is the only
   typical timing. Neither was checked against a slow or fast figure.
 - The IR split rests on the project's drop map, not on sign-off, whose
