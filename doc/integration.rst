@@ -761,8 +761,8 @@ These figures are estimates:
   scaled, not the kit's own corner extractions.
 - The SPEF and the timing views do not see the fill. Its coupling was
   bounded by a second extraction with the fill grounded, which left the
-  worst setup path at +0.006 ns in the flow's own extraction, which reads
-  below sign-off's, and raised hold slack ("Metal fill and density",
+  worst setup path at +0.006 ns in the flow's own extraction (itself below
+  sign-off's) and raised hold slack ("Metal fill and density",
   section Coupling to the fill).
 - Power is at the typical corner only, and the typical view is the only
   typical timing. Neither was checked against a slow or fast figure.
