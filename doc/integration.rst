@@ -325,7 +325,7 @@ Static IR drop has a budget of 2% at 1.25 times full-load power, shared
 between the block and the SoC. The sign-off ``ir`` check passed on this
 layout but its figure was not written out, so the block's part below is the
 project's own drop map of the same layout (``make closure``, "Closure at the
-signed-off layout", section Static drop). It reads 10.5 mV (0.87%) on
+signed-off layout", section Static drop). It reads 10.5 mV (0.88%) on
 ``VDD`` and 10.2 mV (0.85%) on ``VSS`` at full load, against 19.5 and
 60.1 mV before the edge segments were closed over the macro halos. On that
 earlier grid sign-off read 12.4 mV where the map read 60.1 mV, so we take
@@ -341,11 +341,11 @@ current, so the worse rail's figure at full load is scaled by 1.25:
      - At 1.25 x full load
      - Source
    * - Block, pads to cells (``make closure``, ``VDD``)
-     - 0.87% (10.5 mV)
+     - 0.88% (10.5 mV)
      - 1.09% (13.1 mV)
      - measured, scaled
    * - SoC, supply to the taps
-     - 0.73% (8.7 mV)
+     - 0.72% (8.7 mV)
      - 0.91% (10.9 mV)
      - left of the budget
    * - Total
@@ -353,7 +353,7 @@ current, so the worse rail's figure at full load is scaled by 1.25:
      - 2.00% (24.0 mV)
      - budget
 
-The SoC therefore has 0.91% (10.9 mV) at 1.25 times full load, or 0.73% at
+The SoC therefore has 0.91% (10.9 mV) at 1.25 times full load, or 0.72% at
 full load, from its supply down to the block's pads. Sign-off's power check
 gave 57.3 mW over the full-load window in the run on 77bc248, which is
 48 mA from 1.2 V, or 60 mA at 1.25 times full load, about 8 and 10 mA a pad
