@@ -10,13 +10,27 @@ These notes give what chip integration needs to place, power, clock, time
 and test it. ``make handoff`` collects every view into
 ``build/kediri_doa/handoff/`` with a list of SHA-256 checksums.
 
-The figures come from three records. Sign-off figures are those of
-"Sign-off on the frozen outline", one ``make signoff`` run on the content of
-commit 77bc248, which also gives the clock-tree figures of the README's
-targets table. Power figures are from "Power on the routed netlist", and the
-figures seen from the SoC's side from "Hand-off views, first look". The
-layout behind the last two was rebuilt from the same inputs as the signed-off
-one.
+The layout described here is that of the sign-off run on the content of
+commit 4eb7313 (runs/signoff.rst). Its power grid has the Metal5 edge
+segments closed over the macro halos, and its GDS carries metal and Activ
+fill. That run was stopped before its DRC finished and wrote no report, so
+this layout has no sign-off verdict yet. Every sign-off check that finished
+before the stop passed (``slack``, ``clocks``, ``power``, ``ir`` and ``lvs``
+among them), but their figures were not written out. The project's own
+checks, which ``make signoff`` runs first, all passed, and the clock-tree
+figures below are theirs. The last complete sign-off is "Sign-off on the
+frozen outline", SIGNOFF PASS on the content of commit 77bc248, before the
+grid change and the fill. Where these notes quote a sign-off figure, it is
+from that run and is marked so.
+
+Sign-off's density rule TM2.c, a chip-level TopMetal2 minimum, can't pass
+on the block alone (see Abstract). The project lists that rule in its
+pending list as the sign-off command's fault, so a complete run that fails
+nothing else ends SIGNOFF OPEN, not PASS.
+
+Power figures are from "Power on the routed netlist", and the figures seen
+from the SoC's side from "Hand-off views, first look". Both read the layout
+of 4eb7313.
 
 Abstract
 --------
@@ -37,6 +51,9 @@ Abstract
        whole die
    * - Free for the SoC
      - TopMetal2, over the whole die
+   * - Fill
+     - Metal1 to Metal5, TopMetal1 and Activ on datatype 22, floating,
+       none on TopMetal2
    * - Signal pins
      - 224, on the west, south and east edges, none on the north
    * - Supply pins
@@ -47,6 +64,20 @@ rectangle at the die edge, 0.2 um wide and 0.72 um deep, on Metal2 to
 Metal5. The LEF carries antenna figures for every signal pin (a gate area
 on 110 inputs and a diffusion area on all outputs), so the SoC's antenna
 check can count the block's side of each net.
+
+The GDS carries metal and Activ fill on the kit's fill datatype (22) of
+Metal1 to Metal5, TopMetal1 and Activ. The fill keeps 2 um inside the die
+edge, 5 um clear of every signal pin and 10 um clear of the twelve landing
+pads on Metal5 and TopMetal1, where the SoC's TopMetal2 taps land. It
+floats, and the DEF, the database and the SPEF do not contain it. With the
+fill, every layer that the block draws meets the kit's density limits over
+the die and over each 800 um window, as measured in "Metal fill and
+density" (section Density before and after fill).
+
+The block draws no TopMetal2, which belongs to the SoC over the whole die.
+The kit's rule TM2.c sets a chip-level minimum of 25% TopMetal2, so the
+SoC's own TopMetal2 routing, supply taps and fill must bring TopMetal2 over
+the block's area to the kit's density.
 
 The table below was printed by ``scripts/lef_pins.py`` from the LEF of the
 hand-off build. Bits of one bus on one side are one row, with the number of
@@ -207,9 +238,10 @@ Supply
 The block has one supply, ``VDD`` at 1.2 V nominal, and ``VSS``. The
 landing pads below are each rail's only pins. They sit on the ends of the
 TopMetal1 strap pairs at 1/6, 1/2 and 5/6 of the core width, on the south
-and the north edge, and a 10 um Metal5 segment of each rail joins them to
-the vertical straps (3 um at a 33 um pitch). The coordinates were printed by
-the same script from the LEF:
+and the north edge. Along each edge a 10 um Metal5 segment of each rail
+runs over the whole span of that rail's vertical straps (3 um at a 33 um
+pitch), across the macro halos too, and joins the pads to every strap. The
+coordinates were printed by the same script from the LEF:
 
 .. list-table::
    :header-rows: 1
@@ -284,13 +316,21 @@ the same script from the LEF:
 The SoC must place a TopMetal2 tap of its own grid over each of the twelve
 pads, joined to the pad by a TopVia2 array that fills as much of the
 14 x 14 um as the rules allow, with ``VDD`` taps over ``VDD`` pads and
-``VSS`` taps over ``VSS`` pads. Sign-off's IR check fed each rail through its
-six pads as ideal sources, so a pad left without a tap, or a small via
-array, breaks the assumption behind the figure below.
+``VSS`` taps over ``VSS`` pads. The project's drop map and sign-off's IR
+check both feed each rail through its six pads as ideal sources, so a pad
+left without a tap, or a small via array, breaks the assumption behind the
+figure below.
 
 Static IR drop has a budget of 2% at 1.25 times full-load power, shared
-between the block and the SoC. Static drop scales with current, so the
-block's sign-off figure at full load is scaled by 1.25:
+between the block and the SoC. The sign-off ``ir`` check passed on this
+layout but its figure was not written out, so the block's part below is the
+project's own drop map of the same layout (``make closure``, "Closure at the
+signed-off layout", section Static drop). It reads 10.5 mV (0.88%) on
+``VDD`` and 10.2 mV (0.85%) on ``VSS`` at full load, against 19.5 and
+60.1 mV before the edge segments were closed over the macro halos. On that
+earlier grid sign-off read 12.4 mV where the map read 60.1 mV, so we take
+the map as the more pessimistic of the two. Static drop scales with
+current, so the worse rail's figure at full load is scaled by 1.25:
 
 .. list-table::
    :header-rows: 1
@@ -300,24 +340,24 @@ block's sign-off figure at full load is scaled by 1.25:
      - At full load
      - At 1.25 x full load
      - Source
-   * - Block, pads to cells (sign-off ``ir``)
-     - 1.03% (12.4 mV)
-     - 1.29% (15.5 mV)
+   * - Block, pads to cells (``make closure``, ``VDD``)
+     - 0.88% (10.5 mV)
+     - 1.09% (13.1 mV)
      - measured, scaled
    * - SoC, supply to the taps
-     - 0.57% (6.8 mV)
-     - 0.71% (8.5 mV)
+     - 0.72% (8.7 mV)
+     - 0.91% (10.9 mV)
      - left of the budget
    * - Total
      - 1.60% (19.2 mV)
      - 2.00% (24.0 mV)
      - budget
 
-The SoC therefore has 0.71% (8.5 mV) at 1.25 times full load, or 0.57% at
+The SoC therefore has 0.91% (10.9 mV) at 1.25 times full load, or 0.72% at
 full load, from its supply down to the block's pads. Sign-off's power check
-gives 57.3 mW over the full-load window, which is 48 mA from 1.2 V, or 60 mA
-at 1.25 times full load, about 8 and 10 mA a pad if the pads share it
-evenly. The sharing between pads was not measured.
+gave 57.3 mW over the full-load window in the run on 77bc248, which is
+48 mA from 1.2 V, or 60 mA at 1.25 times full load, about 8 and 10 mA a pad
+if the pads share it evenly. The sharing between pads was not measured.
 
 Clocks
 ------
@@ -343,8 +383,9 @@ Declare the two clocks asynchronous to each other in the SoC's
 constraints. Every crossing between them lies inside the block and is
 synchronized there.
 
-The ``clk`` tree inside the block, SRAM clock pins included, measured by
-``make clock-tree`` on the final layout with extracted parasitics:
+The ``clk`` tree inside the block, SRAM clock pins included, as the check
+of the routed tree measured it on extracted parasitics in the sign-off run
+on the content of commit 4eb7313 (runs/signoff.rst):
 
 .. list-table::
    :header-rows: 1
@@ -355,30 +396,32 @@ The ``clk`` tree inside the block, SRAM clock pins included, measured by
      - Skew
      - Limit
    * - slow_1p08V_125C
-     - 2.35 ns
-     - 0.285 ns
+     - 2.367 ns
+     - 0.287 ns
      - 3.0 ns, 0.6 ns
    * - typ_1p20V_25C
-     - 1.48 ns
+     - 1.489 ns
      - 0.192 ns
      -
    * - fast_1p32V_m40C
-     - 0.99 ns
-     - 0.141 ns
+     - 1.000 ns
+     - 0.143 ns
      -
 
-Sign-off's own clock check read 2.30 ns of latency and 0.259 ns of skew at
-the slow corner. The CFAR block's flops that launch the snapshots and the
-point-cloud buffer's flops that take the results must be balanced to this
-insertion delay, because the port budgets below assume that the flops on
-both sides of each interface see the same clock edge.
+In the run on 77bc248 sign-off's own clock check read 2.30 ns of latency
+and 0.259 ns of skew at the slow corner. The run on 4eb7313 passed that
+check without writing its figures. The CFAR block's flops that launch the
+snapshots and the point-cloud buffer's flops that take the results must be
+balanced to the block's insertion delay, because the port budgets below
+assume that the flops on both sides of each interface see the same clock
+edge.
 
 The timing views carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the ``clk`` and ``pclk`` pins, and every
 setup, hold and clock-to-output arc already includes it. With the 5% timing
 derates, the timer's latency report on the slow view in the empty top read
-2.038 to 2.395 ns for ``clk`` and 0.947 to 1.025 ns for ``pclk``, and on
-the fast view 0.833 to 1.009 ns and 0.394 to 0.428 ns. The SoC's
+2.050 to 2.398 ns for ``clk`` and 0.916 to 0.990 ns for ``pclk``, and on
+the fast view 0.841 to 1.019 ns and 0.385 to 0.418 ns. The SoC's
 tree builder must take these arcs as the sink's insertion delay, or the pin
 must be given a matching latency by hand. With ideal clocks the timer puts
 the block's registers on the clock edge and its clock pins that much
@@ -407,26 +450,26 @@ minimum delay is 0.
      - 3.3 ns
      - 3.3 ns
      - sg13g2_buf_2, 10 fF
-     - 1.145 ns in, 0.941 ns out
+     - 1.223 ns in, 1.096 ns out
    * - ``res_ready``, ``res_valid``, ``res_data``, ``res_last``
      - clk
      - 3.6 ns
      - 3.6 ns
      - sg13g2_buf_2, 20 fF on outputs
-     - 1.151 ns in, 2.130 ns out
+     - 1.203 ns in, 2.155 ns out
    * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,
        ``prdata``, ``pready``, ``pslverr``
      - pclk
      - 8.0 ns
      - 8.0 ns
      - sg13g2_buf_2, 10 fF
-     - 8.338 ns in, 10.375 ns out
+     - 8.332 ns in, 10.380 ns out
    * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``mbist_done``, ``mbist_fail``
      - clk
      - 2.909 ns
      - 2.909 ns
      - sg13g2_buf_2, 10 fF
-     - 2.821 ns in, 1.820 ns out
+     - 2.810 ns in, 1.729 ns out
    * - ``scan_in[7]``, ``scan_out[7]``
      - pclk
      - 8.0 ns
@@ -438,12 +481,13 @@ minimum delay is 0.
      - maximum delay 7.0 ns, no hold check
      -
      - sg13g2_buf_2
-     - 6.798 ns
+     - 7.419 ns
 
 The slack column is the worst setup slack of each group when the slow view
 was timed in an empty top with propagated clocks and the SoC's flops at the
-middle of the block's insertion range. Hold binds on the fast view, timed
-the same way:
+middle of the block's insertion range. The reset row's slack is larger
+than its 7.0 ns maximum delay because the slow view gives ``presetn`` a
+setup arc of -0.44 ns. Hold binds on the fast view, timed the same way:
 
 .. list-table::
    :header-rows: 1
@@ -453,17 +497,17 @@ the same way:
      - Hold slack, fast
      - Hold slack, slow
    * - snapshots in, out
-     - 0.171 ns, 0.175 ns
-     - 0.526 ns, 0.552 ns
+     - 0.185 ns, 0.176 ns
+     - 0.546 ns, 0.577 ns
    * - results in, out
-     - 0.221 ns, 0.163 ns
-     - 0.676 ns, 0.506 ns
+     - 0.227 ns, 0.148 ns
+     - 0.678 ns, 0.490 ns
    * - APB in, out
-     - 0.136 ns, 0.112 ns
-     - 0.432 ns, 0.366 ns
+     - 0.139 ns, 0.113 ns
+     - 0.435 ns, 0.368 ns
    * - test ports in, out
-     - 0.189 ns, 0.175 ns
-     - 0.634 ns, 0.527 ns
+     - 0.193 ns, 0.187 ns
+     - 0.636 ns, 0.615 ns
 
 The SoC's flops were balanced to the block at each corner separately. Any
 mismatch between the SoC's tree and the block's from one corner to another
@@ -641,25 +685,26 @@ simulator over each run's window (``make power-ratios``):
    * - full load
      - 47,685, back to back
      - 43,250 a second (one every 3,179 cycles)
-     - 50.39 mW
-     - 45.48 mW
+     - 50.32 mW
+     - 45.42 mW
      - 16.77 mW
    * - quarter rate
      - 50,864
      - 10,810 a second (one every 12,716 cycles)
-     - 15.31 mW
-     - 14.92 mW
-     - 7.30 mW
+     - 15.29 mW
+     - 14.91 mW
+     - 7.31 mW
    * - idle
      - 19,999, RUN set
      - none
-     - 4.54 mW
-     - 4.54 mW
-     - 4.03 mW
+     - 4.55 mW
+     - 4.55 mW
+     - 4.04 mW
 
 Idle is 10.0% and the quarter rate 32.8% of full-load cell power, against
 limits of 15% and 40%. Sign-off's own power check read 57.3 mW over the
-same full-load window, and the supply figures above use that value.
+same full-load window in the run on 77bc248, and the supply figures above
+use that value.
 
 Views
 -----
@@ -685,7 +730,8 @@ Views
      - abstract, pins and blockages
      - the router, against the kit's technology and cell LEF
    * - ``final.gds``
-     - merged layout, top cell ``kediri_doa``
+     - merged layout with metal and Activ fill on datatype 22, top cell
+       ``kediri_doa``
      - KLayout's Python module, outline and pins against the LEF
    * - ``final.v``, ``final.def``, ``final.odb``
      - routed netlist, DEF and database
@@ -713,9 +759,15 @@ These figures are estimates:
   timing views, with no wire between the top's ports and the block's pins.
 - The three SPEF files are one nominal extraction with the capacitance
   scaled, not the kit's own corner extractions.
+- The SPEF and the timing views do not see the fill. Its coupling was
+  bounded by a second extraction with the fill grounded, which left the
+  worst setup path at +0.006 ns in the flow's own extraction (itself below
+  sign-off's) and raised hold slack ("Metal fill and density",
+  section Coupling to the fill).
 - Power is at the typical corner only, and the typical view is the only
   typical timing. Neither was checked against a slow or fast figure.
-- The IR split assumes that static drop scales in proportion to load and
-  that every pad gets a tap of its own.
-- The insertion delays at the typical and fast corners come from the
-  flow's clock-tree report, not from sign-off, which read the slow one.
+- The IR split rests on the project's drop map, not on sign-off, whose
+  figure for this layout was not recorded. It assumes that static drop
+  scales in proportion to load and that every pad gets a tap of its own.
+- The clock-tree table comes from the project's check of the routed tree,
+  not from sign-off, whose clock check reads the slow corner alone.
