@@ -11,26 +11,17 @@ and test it. ``make handoff`` collects every view into
 ``build/kediri_doa/handoff/`` with a list of SHA-256 checksums.
 
 The layout described here is that of the sign-off run on the content of
-commit 4eb7313 (runs/signoff.rst). Its power grid has the Metal5 edge
-segments closed over the macro halos, and its GDS carries metal and Activ
-fill. That run was stopped before its DRC finished and wrote no report, so
-this layout has no sign-off verdict yet. Every sign-off check that finished
-before the stop passed (``slack``, ``clocks``, ``power``, ``ir`` and ``lvs``
-among them), but their figures were not written out. The project's own
-checks, which ``make signoff`` runs first, all passed, and the clock-tree
-figures below are theirs. The last complete sign-off is "Sign-off on the
-frozen outline", SIGNOFF PASS on the content of commit 77bc248, before the
-grid change and the fill. Where these notes quote a sign-off figure, it is
-from that run and is marked so.
-
-Sign-off's density rule TM2.c, a chip-level TopMetal2 minimum, can't pass
-on the block alone (see Abstract). The project lists that rule in its
-pending list as the sign-off command's fault, so a complete run that fails
-nothing else ends SIGNOFF OPEN, not PASS.
+commit 001541b ("Sign-off with fill and density"). Its power grid has the
+Metal5 edge segments closed over the macro halos, and its GDS carries metal
+and Activ fill. That run ended SIGNOFF OPEN: 29 checks passed, and the one
+open item is the density rule TM2.c, a chip-level TopMetal2 minimum that
+can't pass on the block alone (see Abstract). The project lists it in its
+pending list as the sign-off command's fault. The project's own checks all
+passed on the same build.
 
 Power figures are from "Power on the routed netlist", and the figures seen
 from the SoC's side from "Hand-off views, first look". Both read the layout
-of 4eb7313.
+of 001541b.
 
 Abstract
 --------
@@ -322,15 +313,14 @@ left without a tap, or a small via array, breaks the assumption behind the
 figure below.
 
 Static IR drop has a budget of 2% at 1.25 times full-load power, shared
-between the block and the SoC. The sign-off ``ir`` check passed on this
-layout but its figure was not written out, so the block's part below is the
-project's own drop map of the same layout (``make closure``, "Closure at the
-signed-off layout", section Static drop). It reads 10.5 mV (0.88%) on
-``VDD`` and 10.2 mV (0.85%) on ``VSS`` at full load, against 19.5 and
-60.1 mV before the edge segments were closed over the macro halos. On that
-earlier grid sign-off read 12.4 mV where the map read 60.1 mV, so we take
-the map as the more pessimistic of the two. Static drop scales with
-current, so the worse rail's figure at full load is scaled by 1.25:
+between the block and the SoC. Sign-off's ``ir`` check read 6.56 mV
+(0.55%) on this layout. The project's own drop map of the same layout
+(``make closure``, "Closure at the signed-off layout", section Static drop)
+reads 10.5 mV (0.88%) on ``VDD`` and 10.2 mV (0.85%) on ``VSS``, against
+19.5 and 60.1 mV before the edge segments were closed over the macro halos.
+We take the map, the more pessimistic of the two, for the split. Static drop
+scales with current, so the worse rail's figure at full load is scaled by
+1.25:
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +345,9 @@ current, so the worse rail's figure at full load is scaled by 1.25:
 
 The SoC therefore has 0.91% (10.9 mV) at 1.25 times full load, or 0.72% at
 full load, from its supply down to the block's pads. Sign-off's power check
-gave 57.3 mW over the full-load window in the run on 77bc248, which is
-48 mA from 1.2 V, or 60 mA at 1.25 times full load, about 8 and 10 mA a pad
-if the pads share it evenly. The sharing between pads was not measured.
+gave 57.2 mW over the full-load window on this layout, which is 48 mA from
+1.2 V, or 60 mA at 1.25 times full load, about 8 and 10 mA a pad if the
+pads share it evenly. The sharing between pads was not measured.
 
 Clocks
 ------
@@ -385,7 +375,7 @@ synchronized there.
 
 The ``clk`` tree inside the block, SRAM clock pins included, as the check
 of the routed tree measured it on extracted parasitics in the sign-off run
-on the content of commit 4eb7313 (runs/signoff.rst):
+on the content of commit 001541b:
 
 .. list-table::
    :header-rows: 1
@@ -408,9 +398,8 @@ on the content of commit 4eb7313 (runs/signoff.rst):
      - 0.143 ns
      -
 
-In the run on 77bc248 sign-off's own clock check read 2.30 ns of latency
-and 0.259 ns of skew at the slow corner. The run on 4eb7313 passed that
-check without writing its figures. The CFAR block's flops that launch the
+Sign-off's own clock check read 2.30 ns of latency and 0.258 ns of skew at
+the slow corner in the same run. The CFAR block's flops that launch the
 snapshots and the point-cloud buffer's flops that take the results must be
 balanced to the block's insertion delay, because the port budgets below
 assume that the flops on both sides of each interface see the same clock
@@ -702,9 +691,9 @@ simulator over each run's window (``make power-ratios``):
      - 4.04 mW
 
 Idle is 10.0% and the quarter rate 32.8% of full-load cell power, against
-limits of 15% and 40%. Sign-off's own power check read 57.3 mW over the
-same full-load window in the run on 77bc248, and the supply figures above
-use that value.
+limits of 15% and 40%. Sign-off's own power check read 57.2 mW over the
+same full-load window, on all pins and with the macros, and the supply
+figures above use that value.
 
 Views
 -----

@@ -1,7 +1,7 @@
 Closure at the signed-off layout
 ================================
 
-This record reads the routed layout that the sign-off in ``signoff.rst``
+This record reads the routed layout that "Sign-off with fill and density"
 judged, built from commit 001541b, for the worst paths, the risks that the
 requirements name, the cells that layout added and the static drop. ``make
 closure`` writes the reports into ``build/kediri_doa/closure/``. Each timing
@@ -394,9 +394,9 @@ core edge, 0.38 um above its end, and DRC flagged that as a TopMetal1 notch
      - 10.2 (0.85%)
      - (1421.5, 858.4), ``clkbuf_leaf_0__00632_``
 
-Sign-off's drop check had passed the old grid at 1.03%. It feeds the nets
-at the same pins, and we did not trace why it read the island so much
-lower. Its figure on the new grid is in ``signoff.rst``. The lane slot is
+Sign-off's drop check had passed the old grid at 1.03% and reads 0.55%
+(6.56 mV) on the new one. It feeds the nets at the same pins, and we did not
+trace why it read the island so much lower than the map did. The lane slot is
 still the hottest part of both maps, since no pad stands over it.
 
 What was not done

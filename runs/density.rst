@@ -8,8 +8,8 @@ gds`` runs after the stream (``unfilled.gds`` in, ``final.gds`` out). The
 routed database, the DEF and the extraction never see it.
 
 The figures below come from ``make gds density`` on the layout of commit
-001541b, whose flow and fill inputs are those of the sign-off run in
-``signoff.rst``.
+001541b, whose flow and fill inputs are those of the run in "Sign-off with fill
+and density".
 
 Fill design
 -----------
@@ -172,8 +172,9 @@ largest single rise on the final fill is 19.8 fF on a 131.7 fF broadcast net
 of the factor data. The first fill, which kept only 0.45 to 0.65 um from
 every wire, took the flow's worst setup path to -0.19 ns in this bound,
 which is why the critical nets now keep the fill off. With the final fill
-the bound leaves +0.006 ns in the flow's extraction, so the sign-off margin
-(+0.39 ns on this layout) covers it with about 0.24 ns to spare. Hold only
+the bound costs the worst path 0.148 ns and leaves +0.006 ns in the flow's
+extraction. Sign-off reads the same path at +0.507 ns, so even grounded
+fill would leave it about +0.36 ns there. Hold only
 gains, since fill slows data more than the clock, whose nets keep the fill
 away.
 
@@ -184,4 +185,5 @@ What was not checked
 - The fill's effect on the clock tree was not timed apart from the paths
   above. Clock nets keep the fill away as critical nets do.
 - Density was measured by our own script. Sign-off's DRC with the density
-  rules is the check, and its result is in ``signoff.rst``.
+  rules is the check: on this GDS it failed ``TM2.c`` alone, with every
+  fill rule of the extra deck clean ("Sign-off with fill and density").

@@ -1,17 +1,15 @@
 Hand-off views, first look
 ==========================
 
-We ran ``make handoff-open THREADS=2`` at commit da1c98d, which differs
-from 4eb7313 only in the tools notes. It collects the hand-off folder and
-opens the views once, as chip integration would. The layout it read is that
-of the sign-off run on the content of commit 4eb7313 (runs/signoff.rst),
-with the closed Metal5 edge segments of the power grid and the metal and
-Activ fill in the GDS. Its routed database, DEF and netlist are byte for
-byte those of the sign-off run's build. The two GDS files have the same
-size and differ only in the write dates of the library and structure
-headers. The power reports in the folder come from the run recorded in
-"Power on the routed netlist", which ``make handoff-open`` found current
-and read again.
+We ran ``make handoff-open THREADS=2`` at commit da1c98d, on the layout
+of 4eb7313, and again with ``THREADS=4`` on the layout of 001541b, the one
+of "Sign-off with fill and density". That layout differs from the first
+only in one via of the power grid, and the second run printed the same
+figures, which are the ones below. It collects the hand-off folder and
+opens the views once, as chip integration would. The layout has the closed
+Metal5 edge segments of the power grid and the metal and Activ fill in the
+GDS. The power reports in the folder come from the run recorded in "Power
+on the routed netlist".
 
 Folder
 ------

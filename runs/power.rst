@@ -2,8 +2,8 @@ Power on the routed netlist
 ===========================
 
 These reports are from ``make power-ratios`` on the routed netlist of the
-final layout, the one of the sign-off run on the content of commit 4eb7313
-(runs/signoff.rst). The netlist, database and typical SPEF that the power
+final layout, the one of "Sign-off with fill and density" on the content
+of commit 001541b. The netlist, database and typical SPEF that the power
 step hashes are those of the hand-off folder, and the sign-off run's own
 ``make power-ratios`` step wrote the same three reports line for line. Each
 of the three bench runs first goes on the RTL to print its window, then on
@@ -154,8 +154,7 @@ The ratios compare standard-cell power, the total less the macros:
      - 40%
      - 7.2 points
 
-Both equal the figures that ``make signoff`` printed in the sign-off run on
-4eb7313. With dynamic power in proportion to the work the quarter rate
+Both equal the figures that ``make signoff`` printed in that sign-off run. With dynamic power in proportion to the work the quarter rate
 would be about 0.25 + 0.75 x 0.10 = 32.5% of full load, which is within 0.3
 points of the measured value.
 
@@ -165,9 +164,6 @@ Left out
 - Power is at the typical corner only. No slow or fast figure was made.
 - The macros' power comes from the kit's Liberty views and the activity of
   their pins. It was not compared with the macros' datasheet.
-- Sign-off's own power check read 57.3 mW over the same full-load window
-  on its own terms in the run on the content of 77bc248, against the
-  50.32 mW here. The sign-off run on the content of commit 4eb7313
-  (runs/signoff.rst) passed its power check but was stopped before it wrote
-  its figures, so no sign-off power figure of this layout exists. We did
-  not trace the difference.
+- Sign-off's own power check read 57.2 mW over the same full-load window
+  in that run, against the 50.32 mW here. It counts the activity of every
+  pin on its own terms. We did not trace the difference.

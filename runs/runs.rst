@@ -71,3 +71,23 @@ the synthesized count.
      - 1,688,786
      - 43,419
      - ``signoff.rst``
+   * - edge segments closed, fill clear of critical nets
+     - DRC (``--only drc``)
+     - +0.15 (flow)
+     - 0
+     - +0.08
+     - 0
+     - 2 (``TM1.b``, ``TM2.c``)
+     - 1,687,981
+     - 43,419
+     - ``closure.rst``, ``density.rst``
+   * - vias only on straps that reach the margin
+     - sign-off (OPEN on ``TM2.c``)
+     - +0.507 (sign-off)
+     - 0
+     - +0.090
+     - 0
+     - 1 (``TM2.c``, open)
+     - 1,687,981
+     - 43,419
+     - ``signoff.rst``, ``release.rst``

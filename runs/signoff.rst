@@ -1,6 +1,81 @@
-Sign-off on the frozen outline
-==============================
+Sign-off
+========
 
+Sign-off with fill and density
+------------------------------
+
+We ran ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
+001541b. It built everything from synthesis to the GDS with fill and the
+hand-off views, ran the project's own checks, and then the whole sign-off
+with the kit's density rules on (``[decks] density = true``) and the twelve
+planted faults of ``signoff/faults.toml``. It took 59 minutes, 38 of them in
+the DRC decks.
+
+.. code-block:: text
+
+    PASS  slack        63 of 63 items passed, 172 s
+    PASS  electrical   28 of 28 items passed, 162 s
+    PASS  clocks       24 of 24 items passed, 302 s
+    PASS  power        4 of 4 items passed, 512 s
+    PASS  ir           2 of 2 items passed, 754 s
+    PASS  lvs          12 of 12 items passed, 1102 s
+    OPEN  drc          3 of 4 items passed, 2263 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+            at (1078.32, 794.68) in kediri_doa [open: tool: ...]
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 72 s
+            note: 1 faults are planted only at a release
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN kediri_doa (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, record
+
+Every check passed except one density rule. ``TM2.c`` asks for 25%
+TopMetal2 over the die, and the block draws none, since TopMetal2 belongs to
+the SoC. The row in ``signoff/pending`` gives the reason, and ``make
+density`` stands in for it ("Metal fill and density"). The goals include the
+die area, 3,427,677 um2, inside its locked window.
+
+Main figures: setup slack +0.507 ns (func and mbist, slow corner), hold
+slack +0.090 ns (func and mbist, fast corner), clock latency 2.30 ns and
+skew 0.258 ns as sign-off measures them, port skew 0.136 ns, static IR drop
+0.55% (6.56 mV), power 57.2 mW over the full-load window (16.6 mW of it in
+the clock tree), 53,940 placed cells, utilization 51.96%, 0 router
+violations and one DRC marker, the open ``TM2.c``. ``runs/signoff.csv``
+holds the recorded figures.
+
+Against the run on 77bc248 below, setup slack rose from +0.253 to +0.507
+ns and the drop fell from 1.03% to 0.55%. The grid change let every strap
+reach a pad, and placement and repair came out differently on the new grid,
+so the worst path moved from the Cholesky accumulators to the lanes' first
+multiplier stage ("Closure at the signed-off layout").
+
+The project's own checks on the same build:
+
+.. code-block:: text
+
+    four-state PASS: control outputs known in all 554 samples, through reset and 400 clk cycles after
+    scan-shift PASS: 8 chains (7363 flops) pass 2113 bits unchanged at 50.0 ns, measured lengths 1038 1040 1039 1039 1040 1040 1039 88
+    gating PASS: 97.61% (7187/7363) in build/kediri_doa/synth/kediri_doa.v; 97.61% (7187/7363) in build/kediri_doa/layout/final.v
+    sram-enable PASS: every macro within busy x 1.02, highest u_factor_ram0 with 6544 enabled against 7590 busy cycles
+    power-ratios PASS: idle 10.0% of full load (limit 15%); quarter 32.8% of full load (limit 40%)
+    density: TopMetal2 0.00% on the unfilled and the filled GDS
+    clock tree: passed at every corner (slow 2.367 ns, skew 0.287 ns)
+    floorplan check: passed (utilization 52.0% on the final database)
+
+Two runs before this one decided the fill and the grid. A DRC run with
+``--only drc`` on the filled GDS of 4eb7313 failed ``TM1.b`` once: a via
+that closed an edge segment stood 0.38 um above the end of a VDD strap that
+stops at the core edge. Commit 001541b gives such straps no via. A first
+clean-clone run of 06f8886, with the first fill, was stopped in DRC once
+the coupling bound of that fill was known ("Metal fill and density").
+
+Left unchecked: the macros' insides (the kit's black boxes in DRC and LVS)
+and the stricter antenna deck that counts drivers joined only on a higher
+metal. The ``rtl`` check proved all but 482 compare points in the lane
+products, which rest on 20,000 random cycles, while ``equiv`` and the flow's
+own two-step equivalence proof are complete.
+
+Sign-off on the frozen outline
+------------------------------
 We ran ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
 7c2bce3 with the two files that commit 77bc248 changes (the routed repair's
 margin in ``flow/settings.tcl`` and the picture width), so its content is

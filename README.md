@@ -6,68 +6,107 @@ CFAR block detects, it takes four snapshots of 16 virtual channels, builds
 the forward-backward smoothed 8x8 covariance with diagonal loading, factors
 it, scans 256 angle bins on three parallel lanes and returns up to four
 peaks. The block is flat, with 12 SRAM macros and 43,407 standard cells
-after synthesis (53,949 placed with scan, clock tree and repair). Software sets it
-up over APB.
+after synthesis (53,940 placed with scan, clock tree and repair).
+Software sets it up over APB.
 
 ![Routed layout](doc/routed.png)
 
 ## Targets
 
 All figures come from one run of `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone with the content of commit 77bc248 (`runs/signoff.rst`). The
+clean clone with the content of commit 001541b (`runs/signoff.rst`). The
 run column names the check or bench run inside it.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Latency, last beat to result, engine idle | at most 6,500 cycles | 5,510 | bench `latency` | met |
 | Lane rate, cycles per detection x lanes / 4 | at most 2,925 | 3,179 x 3/4 = 2,384 | bench `workload` | met |
-| Setup slack, every mode and corner, extracted | at least 0 | +0.253 ns | sign-off `slack` | met |
-| Hold slack, every mode and corner, extracted | at least 0 | +0.095 ns | sign-off `slack` | met |
-| Clock insertion delay, clk, SRAM pins included | at most 3.0 ns | 2.35 ns slow, 1.48 typ, 0.99 fast | `make clock-tree` on the final layout | met |
-| Clock skew, clk | at most 0.6 ns | 0.285 ns slow, 0.192 typ, 0.141 fast | `make clock-tree` on the final layout | met |
-| Static IR drop at full-load power (2% at 1.25 times full load) | at most 1.6% | 1.03% (12.4 mV) | sign-off `ir` | met |
+| Setup slack, every mode and corner, extracted | at least 0 | +0.507 ns | sign-off `slack` | met |
+| Hold slack, every mode and corner, extracted | at least 0 | +0.090 ns | sign-off `slack` | met |
+| Clock insertion delay, clk, SRAM pins included | at most 3.0 ns | 2.37 ns slow, 1.49 typ, 1.00 fast | `make clock-tree` on the final layout | met |
+| Clock skew, clk | at most 0.6 ns | 0.287 ns slow, 0.192 typ, 0.143 fast | `make clock-tree` on the final layout | met |
+| Static IR drop at full-load power (2% at 1.25 times full load) | at most 1.6% | 0.55% (6.56 mV); 0.88% on the project's own map | sign-off `ir`; `make closure` | met |
 | Idle standard-cell power | at most 15% of full load | 10.0% | `make power-ratios` | met |
 | Quarter-rate standard-cell power | at most 40% of full load | 32.8% | `make power-ratios` | met |
 | Flops behind clock gates | at least 92% | 97.6% (7,187 of 7,363) | `make gating` | met |
 | SRAM enabled cycles, quarter rate | busy cycles + 2% | at most 0.86 of busy (factor banks) | `make sram-enable` | met |
 | Core utilization, cells and macros | 52% | 52.0% | `make check-floorplan-final` | met |
+| Die area (locked goal) | 3,427,000 to 3,428,500 um2 | 3,427,677 um2 (2156.64 x 1589.36 um) | sign-off `goals` | met |
 | Cells after synthesis (locked ceiling) | at most 66,000 | 43,407 | sign-off `size` | met |
-| DRC, LVS, antennas, routing | clean | 0 DRC and router violations, LVS and antennas clean | sign-off `drc`, `lvs`, `antenna`, `routing` | met |
+| Metal and Activ density, with fill | the kit's rules | every layer met but TopMetal2 (0%, left to the SoC); lowest window Metal3 26.0% | sign-off `drc`; `make density` | open: `TM2.c`, the command's fault |
+| DRC, LVS, antennas, routing | clean | 0 DRC markers but `TM2.c`, 0 router violations, LVS and antennas clean | sign-off `drc`, `lvs`, `antenna`, `routing` | met but `TM2.c` |
+| Planted faults of the project's checks | every one caught | 12 of 12 (1 more at release) | sign-off `faults` | met |
 
-Sign-off verdict: SIGNOFF PASS (29 checks passed, 5 not applicable), with
-every project check passing on the same build. The design is signed off at
-the content of commit 77bc248.
+Sign-off verdict: SIGNOFF OPEN, 29 checks passed and one open, the density
+rule `TM2.c`. It asks for 25% TopMetal2 over the die, and the block draws
+none because TopMetal2 belongs to the SoC. `signoff/pending` lists it as the
+command's fault and `make density` stands in for it (`runs/density.rst`).
+Every project check passed on the same build. The design is therefore not
+signed off: it meets every target, and the one open item can only be met by
+the SoC's TopMetal2.
 
 The design is flat, so sign-off's own timing is the flat timing of the
 block. Power figures are standard-cell power at the typical corner over
 each run's window, on the final netlist with extracted parasitics.
 
+## Release 1.0
+
+@@RELEASE@@
+
+## Hand-off
+
+`make handoff` collects the hand-off views into `build/kediri_doa/handoff/`
+with their SHA-256 checksums: the routed database and DEF, the GDS with
+fill, the netlist, SPEF and Liberty for the slow, typical and fast corners,
+the LEF abstract, the SDC of each mode and the full-load, quarter-rate and
+idle power reports. `make handoff-open` opens them once as the SoC would
+(`runs/handoff.rst`). `doc/integration.rst` gives chip integration what it
+needs to place, power, clock, time and test the block, and
+`doc/interface.rst` the ports and registers.
+
 ## State
 
 Closed:
 
-- Specification, interface and review table in `doc/`, and the bit-exact
-  model with its floating reference and the generated cases in `model/` and
-  `tests/cases/`.
+- Specification, interface, integration notes and review table in `doc/`,
+  and the bit-exact model with its floating reference and the generated
+  cases in `model/` and `tests/cases/`.
 - The RTL at full size, frozen with NUM_LANES = 3, chosen at the first
   synthesis (`runs/first_synthesis.rst`).
 - The self-checking testbench: eleven runs, coverage, mutants (27 of 30 and
   19 of 20 caught) and gate-level simulation pass in sign-off.
 - Constraints for the func, shift and mbist modes, and the flow from
-  synthesis to GDS with scan, the clock tree, routing and hand-off views.
-- The outline, fixed at RTL freeze: core 2132.64 x 1523.34 um, die
-  2156.64 x 1589.36 um, die area 3,427,677 um2.
-- The project's own checks listed in the targets table, and the scan shift
-  through all eight chains and the four-state reset check on the final
-  netlist.
+  synthesis to GDS with scan, the clock tree, routing, fill and hand-off
+  views.
+- The outline, fixed at RTL freeze and now a locked goal: die 2156.64 x
+  1589.36 um, 3,427,677 um2.
+- Metal and Activ fill in the GDS, kept clear of pins, landing pads, clock
+  nets and critical paths (`runs/density.rst`).
+- Planted faults for every project check, caught in sign-off
+  (`runs/faults.rst`).
+- The worst paths, the named risks and the cells that layout added, read at
+  the signed-off layout (`runs/closure.rst`). The power grid fault found
+  there, lane-slot straps with no path to a pad, was fixed in the flow.
+- The hand-off folder, its first look from the SoC's side
+  (`runs/handoff.rst`), and the power reports (`runs/power.rst`).
 
 Open, or not checked:
 
-- Metal density and a stricter antenna deck, one that counts only drivers
-  joined below the checked metal, were not run. DRC and LVS treat the SRAM macros as the kit's black boxes.
-- Sign-off's `rtl` check rests 480 of 24,992 compare points (bits of the
+- `TM2.c`, the kit's chip-level TopMetal2 density minimum, fails on the
+  block, which draws no TopMetal2. The SoC's TopMetal2 must bring it to 25%
+  over the block.
+- DRC and LVS treat the SRAM macros as the kit's black boxes, so their
+  insides were not checked. The stricter antenna deck, which counts only
+  drivers joined below the checked metal, was not run.
+- Sign-off's `rtl` check rests 482 of 24,992 compare points (bits of the
   lane products) on 20,000 random cycles. Its `equiv` check and the flow's
   two-step equivalence proof are complete.
+- The fill's coupling is bounded, not extracted: with every fill shape
+  grounded, the worst setup path loses 0.148 ns in the flow's extraction,
+  which sign-off's margin of +0.507 ns covers. Floating fill was not
+  extracted.
+- The lanes' first multiplier stage is the worst setup path, with 0.3 ns of
+  clock skew against it. Useful skew on the lane leaves was not tried.
 - The block has 43,407 cells against the 33,000 of the plan, because a lane
   came to 7,194 cells (`runs/first_synthesis.rst`).
 - The D-saturated flag is set in most strong scenes (y clips at about 20 dB
@@ -77,7 +116,8 @@ Open, or not checked:
   are timing arguments, not proofs by construction (`doc/interface.rst`).
 - Four mutants survive, each judged to change nothing at the ports
   (`runs/mutants.rst`).
-- No release run (`signoff run --release`) has been made.
+- The SoC-side timing of the views was looked at once in an empty top with
+  no wires (`runs/handoff.rst`), and power is at the typical corner only.
 
 ## Use
 
@@ -88,28 +128,22 @@ The test command, which CI runs, is
 It runs `make ci`: sign-off's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks, the flow through placement and scan stitching, the
 equivalence proof of that netlist against the RTL, `signoff run --early` on
-the placed DEF, and the floorplan and scan check. `make` rebuilds the layout
-from the committed files into `build/`, and `make signoff` takes a clean
-checkout to GDS, runs the project's own checks and then the whole sign-off.
+the placed DEF, and the floorplan and scan check. `make` rebuilds the layout,
+the GDS with fill, the views and the hand-off folder from the committed
+files into `build/`, and `make signoff` takes a clean checkout to GDS, runs
+the project's own checks and then the whole sign-off.
 
 The project needs the installed sign-off command `signoff` (configuration in
-`signoff/kediri_doa.toml`, locked limits in `signoff/kediri_doa.limits.toml`),
-the IHP SG13G2 PDK in `$PDK_ROOT` and the layout platform in `$FLOW_HOME`,
-and the tools listed in `tools/README.rst`, which also says which tool runs
-each step.
+`signoff/kediri_doa.toml` and `signoff/faults.toml`, locked limits in
+`signoff/kediri_doa.limits.toml`, open items in `signoff/pending`), the IHP
+SG13G2 PDK in `$PDK_ROOT`, the layout platform in `$FLOW_HOME`, KLayout's
+Python module for the fill, and the tools listed in `tools/README.rst`,
+which also says which tool runs each step.
 
 Generated files are committed with their generators: `tests/cases/` by
-`model/gen_cases.py`, `doc/placed.png` and `doc/routed.png` by
-`make pictures`, and `runs/signoff.csv` by `make signoff
-SIGNOFF_FLAGS=--record`.
-
-## Hand-off
-
-`make signoff` leaves the hand-off views in `build/kediri_doa/`: the routed
-database and DEF, the GDS, the netlist, SPEF and Liberty for the slow,
-typical and fast corners, the abstract LEF and the SDC (`layout/final.*` and
-`layout/views/`), and the full-load, quarter-rate and idle power reports
-(`power/`). `doc/interface.rst` is the integration reference.
+`model/gen_cases.py`, `doc/placed.png` and `doc/routed.png` by `make
+pictures`, `doc/ir_vdd.png` and `doc/ir_vss.png` by `make closure`, and
+`runs/signoff.csv` by `make signoff SIGNOFF_FLAGS=--record`.
 
 ## Layout
 
@@ -117,12 +151,12 @@ typical and fast corners, the abstract LEF and the SDC (`layout/final.*` and
 |---|---|
 | `rtl/` | Verilog, one module per file, top `kediri_doa` |
 | `tb/` | self-checking testbench |
-| `tests/` | generated cases and the testbenches of the project's own checks |
+| `tests/` | generated cases, the testbenches of the project's own checks, and planted faults |
 | `model/` | bit-exact model, floating reference and case generator |
 | `constraints/` | SDC for the func, shift and mbist modes |
 | `flow/` | one layout script per stage |
-| `scripts/` | the project's own checks and the flow's utilities |
+| `scripts/` | the project's own checks, fill, closure reports and the flow's utilities |
 | `tools/` | everything that names a tool of the flow |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, review table, layout pictures |
+| `signoff/` | sign-off configuration, planted faults, locked limits and open items |
+| `doc/` | specification, interface, integration notes, review table, layout and drop pictures |
 | `runs/` | run table and records |
