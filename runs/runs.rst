@@ -91,3 +91,13 @@ the synthesized count.
      - 1,687,981
      - 43,419
      - ``signoff.rst``, ``release.rst``
+   * - release bars on the same build
+     - release (FAIL on ``TM2.c``)
+     - +0.507 (sign-off)
+     - 0
+     - +0.090
+     - 0
+     - 1 (``TM2.c``)
+     - 1,687,981
+     - 43,419
+     - ``release.rst``

@@ -1,0 +1,42 @@
+Release 1.0
+===========
+
+After ``make signoff SIGNOFF_FLAGS=--record`` on the fresh clone of commit
+001541b ("Sign-off with fill and density"), we ran ``signoff run
+signoff/kediri_doa.toml --release`` on the same build, with its reports in
+a folder of their own. The release bars allow nothing open, run the planted
+faults that wait for a release, and hold the main figures to
+``runs/signoff.csv``. For a design of over 10,000 cells they leave out the
+kit's extra DRC rules, which the sign-off run before it had passed. The run
+took 28 minutes.
+
+.. code-block:: text
+
+    PASS  slack        63 of 63 items passed
+    PASS  lvs          12 of 12 items passed
+    FAIL  drc          3 of 4 items passed, 1232 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+            at (1078.32, 794.68) in kediri_doa [open: tool: ...]
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 420 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF FAIL kediri_doa (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, levels
+
+Thirty checks passed. The thirteenth fault, the three lanes' root clock
+gates held open in a copy of the routed netlist, ran here for the first
+time inside sign-off and was caught by ``make power-ratios`` (idle over its
+15% limit). Every recorded figure lay within 2% of the sign-off run.
+
+The one failure is the open item of that run, ``TM2.c``, which a release
+does not accept. Its cause is the layer split, not the layout. The rule
+asks for 25% TopMetal2 over the die, the specification gives TopMetal2 to
+the SoC, and the locked limits end the block's layers at TopMetal1. Drawing
+TopMetal2 fill in the block would take layer space that the SoC's grid and
+routing own over the whole die, so we did not. The row in
+``signoff/pending`` keeps it as the command's fault, and ``make density``
+stands in for it: it fails if the block draws any TopMetal2.
+
+Release 1.0 is therefore not signed off. Apart from ``TM2.c``, every
+release bar passed on the content of 001541b, and the same content meets
+every target of the specification.

@@ -35,7 +35,7 @@ run column names the check or bench run inside it.
 | Cells after synthesis (locked ceiling) | at most 66,000 | 43,407 | sign-off `size` | met |
 | Metal and Activ density, with fill | the kit's rules | every layer met but TopMetal2 (0%, left to the SoC); lowest window Metal3 26.0% | sign-off `drc`; `make density` | open: `TM2.c`, the command's fault |
 | DRC, LVS, antennas, routing | clean | 0 DRC markers but `TM2.c`, 0 router violations, LVS and antennas clean | sign-off `drc`, `lvs`, `antenna`, `routing` | met but `TM2.c` |
-| Planted faults of the project's checks | every one caught | 12 of 12 (1 more at release) | sign-off `faults` | met |
+| Planted faults of the project's checks | every one caught | 12 of 12, and 13 of 13 at release | sign-off `faults` | met |
 
 Sign-off verdict: SIGNOFF OPEN, 29 checks passed and one open, the density
 rule `TM2.c`. It asks for 25% TopMetal2 over the die, and the block draws
@@ -51,7 +51,12 @@ each run's window, on the final netlist with extracted parasitics.
 
 ## Release 1.0
 
-@@RELEASE@@
+Release 1.0 is not signed off. `signoff run --release` on the build of the
+run above (content of commit 001541b) passed 30 checks, the release-only
+planted fault and the 2% hold on the recorded figures included, and failed
+only `drc` on the open item `TM2.c`, which the release bars do not accept
+(`runs/release.rst`). Everything else of release 1.0 is in place: the
+hand-off views, the integration notes and the power reports below.
 
 ## Hand-off
 
