@@ -6,10 +6,10 @@ synth = "build/kediri_doa/synth/kediri_doa.v"
 def = "build/kediri_doa/layout/final.def"
 gds = "build/kediri_doa/layout/final.gds"
 
-# The GDS carries the metal and Activ fill, and the kit's density rules run
-# on it.
-[decks]
-density = true
+# The GDS carries the metal and Activ fill, which the main and extra rules
+# check. The kit's density deck is left off, because it holds the die to
+# chip-level minima (TopMetal2 at 25% among them), and those are judged at
+# the SoC over the block's fill.
 
 [power]
 workload = "test=workload"
