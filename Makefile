@@ -52,7 +52,7 @@ $(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/detail_place.odb flow/cts.tcl $(FLOW_COMMON
 	$(refresh_hash)
 $(LAYOUT_DIR)/global_route.sha: $(LAYOUT_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE
 	$(refresh_hash)
-$(LAYOUT_DIR)/detail_route.sha: $(LAYOUT_DIR)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
+$(LAYOUT_DIR)/detail_route.sha: $(LAYOUT_DIR)/global_route.odb flow/detail_route.tcl $(ROUTED_REPAIR) $(FLOW_COMMON) FORCE
 	$(refresh_hash)
 $(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/detail_route.odb flow/final.tcl $(FLOW_COMMON) FORCE
 	$(refresh_hash)

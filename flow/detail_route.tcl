@@ -15,10 +15,9 @@ detailed_route -output_drc $build/detail_route.drc.rpt -droute_end_iter $routing
 # ROUTED REPAIR
 # A few long nets load their drivers past the slew and capacitance limits
 # once extracted, and hold moves a little, so the routed design is repaired
-# on its extraction and routed again where it changed.
-repair_routed_timing -setup_margin $routing(setup_margin) -hold_margin $routing(hold_margin) \
-    -extract_args [list -ext_model_file $rc_rules] \
-    -design_args [list -slew_margin $routing(limit_margin) -cap_margin $routing(limit_margin)]
+# on its extraction and routed again where it changed. The router's own
+# command for that is a hook of the tools.
+source $::env(ROUTED_REPAIR)
 detailed_route -check_only -output_drc $build/detail_route.drc.rpt
 check_antennas -report_file $build/detail_route.antenna.rpt
 
