@@ -366,3 +366,26 @@ CLOSURE_REPORTS += $(CLOSURE_DIR)/fill_coupling_slow.rpt $(CLOSURE_DIR)/fill_cou
 
 closure: $(CLOSURE_REPORTS)
 	@cat $^
+
+# CORRELATION
+# The worst setup path and the repair margins with the kit's and the
+# platform's cell Liberty, and the drop with the database's and the LEF's
+# layer resistances. CORRELATION_SPEF times a slow-corner target with
+# another extraction of the same layout.
+.PHONY: correlation
+CORRELATION_DIR := $(BUILD)/correlation
+CORRELATION_SPEF ?=
+
+$(CORRELATION_DIR)/timing_%.rpt: $(LAYOUT_DIR)/final.odb scripts/correlation_timing.tcl flow/settings.tcl $(FLOW_SDC)
+	@mkdir -p $(@D)
+	CORNER=$(word 1,$(subst _, ,$*)) CELLS=$(word 2,$(subst _, ,$*)) SPEF=$(CORRELATION_SPEF) REPORT=$@ \
+		$(call layout,scripts/correlation_timing.tcl,$(CORRELATION_DIR)/timing_$*.log,)
+
+$(CORRELATION_DIR)/ir.rpt: $(LAYOUT_DIR)/final.odb scripts/correlation_ir.tcl flow/settings.tcl $(CLOSURE_ACTIVITY)
+	@mkdir -p $(@D)
+	REPORT=$@ ACTIVITY=$(CLOSURE_ACTIVITY) SCOPE=$(POWER_TOP)/bench/dut \
+		$(call layout,scripts/correlation_ir.tcl,$(CORRELATION_DIR)/ir.log,)
+
+correlation: $(foreach corner,slow fast,$(foreach cells,kit platform,$(CORRELATION_DIR)/timing_$(corner)_$(cells).rpt)) \
+	$(CORRELATION_DIR)/ir.rpt
+	@cat $^

@@ -8,9 +8,10 @@ closure`` writes the reports into ``build/kediri_doa/closure/``. Each timing
 session loads one corner with the flow's extraction scaled to that corner,
 slow for setup, fast for hold and all three for the clock latency. The
 flow's extraction and timer read the worst setup path 0.35 ns below
-sign-off's (+0.154 against +0.507 ns for the same path). We did not trace
-that difference, so slacks below are the flow's unless marked as
-sign-off's, and the flow's figures are the pessimistic ones.
+sign-off's (+0.154 against +0.507 ns for the same path). Slacks below are
+the flow's unless marked as sign-off's, and the flow's figures are the
+pessimistic ones. Correlation with sign-off traces that difference, and the
+one in the static drop, to their causes.
 
 One real fault was found and fixed at its cause: the power grid left the
 lane slot's straps without a path to a pad. It is described under Static
@@ -395,13 +396,337 @@ core edge, 0.38 um above its end, and DRC flagged that as a TopMetal1 notch
      - (1421.5, 858.4), ``clkbuf_leaf_0__00632_``
 
 Sign-off's drop check had passed the old grid at 1.03% and reads 0.55%
-(6.56 mV) on the new one. It feeds the nets at the same pins, and we did not
-trace why it read the island so much lower than the map did. The lane slot is
-still the hottest part of both maps, since no pad stands over it.
+(6.56 mV) on the new one. It feeds the nets at the same pins. Correlation
+with sign-off explains why it reads the island lower than the map does. The
+lane slot is still the hottest part of both maps, since no pad stands over
+it.
+
+Correlation with sign-off
+-------------------------
+
+Both gaps were traced on the final database of 001541b, the layout that
+sign-off judged. ``make correlation`` writes the reports into
+``build/kediri_doa/correlation/``. ``correlation_timing.tcl`` times one
+corner with either the kit's cell Liberty, as the flow reads it, or the flow
+platform's, as sign-off reads it, and with the flow's extraction unless
+``CORRELATION_SPEF`` names another (``timing_<corner>_<kit|platform>.rpt``).
+``correlation_ir.tcl`` runs the drop map's analysis with the layer
+resistances of the database and again with those of the technology LEF
+(``ir.rpt``). Sign-off's figures are from its own reports of the same run:
+the func setup report at the slow corner, its drop logs, and its power
+table per instance.
+
+Setup slack
+~~~~~~~~~~~
+
+The cell Liberty makes the gap. The flow reads the kit's cell files
+(revision 0.1.4) and sign-off the flow platform's copies (revision 0.1.3),
+while both take the platform's LEF and the kit's SRAM files. The delay
+tables of the cells on the path differ by 0.5% at most. What differs is that
+0.1.4 gives 392 of its 412 rise and fall pin capacitances a range, on
+average from 10% below to 12% above the nominal value (``xnor2_1`` pin A
+rises at 4.63 to 6.33 fF around 5.25 fF), and 0.1.3 gives each a single
+value. A copy of the kit's file without the ranges, timed ad hoc, gives the
+platform's slack to the picosecond. The timer loads a net with the top of
+the range on late paths, which are the data path and the launch clock, and
+with the bottom on early ones, the capture clock. So the ranges widen the
+check on both sides, on top of the 5% derate. Swapping the Liberty alone
+moves the path by 0.289 ns, and swapping the extraction alone by 0.064 ns:
+
+.. list-table:: Slack of the worst path at slow (ns), ``correlation_timing.tcl``
+   :header-rows: 1
+
+   * - Cell Liberty
+     - Flow's extraction
+     - Sign-off's extraction
+   * - Kit, 0.1.4 (flow)
+     - +0.154
+     - +0.218
+   * - Platform, 0.1.3 (sign-off)
+     - +0.443
+     - +0.507
+
+The right column was timed with ``CORRELATION_SPEF`` naming sign-off's slow
+extraction, and its last entry matches sign-off's own report (+0.5067 ns). The same rows
+of the path with each Liberty, on the flow's extraction (cap in pF):
+
+.. code-block:: text
+
+    kit, timing_slow_kit.rpt
+       0.0287    0.1044    0.0711    0.0711 ^ clk (in)
+       0.1466    0.9249    0.9654    3.3604 ^ u_scan.gen_copy[0].broadcast[6]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+       0.0264    0.0973    0.0592    7.3312 ^ clk (in)
+                           0.1091    9.2734   clock reconvergence pessimism
+    platform, timing_slow_platform.rpt
+       0.0277    0.1012    0.0685    0.0685 ^ clk (in)
+       0.1453    0.9171    0.9597    3.3266 ^ u_scan.gen_copy[0].broadcast[6]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+       0.0277    0.1012    0.0620    7.3340 ^ clk (in)
+                           0.0909    9.2876   clock reconvergence pessimism
+
+The clock port's net is loaded at 28.7 fF on the launch side and 26.4 fF
+on the capture side with the kit's file, and at 27.7 fF on both with the
+platform's. The path by parts, each side's worst path between the same
+ends, from ``timing_slow_kit.rpt``, ``timing_slow_platform.rpt`` and
+sign-off's setup report:
+
+.. list-table:: Path ``broadcast[6]`` to ``prod_1[31]``, slow corner (ns)
+   :header-rows: 1
+
+   * - Part
+     - Flow
+     - Flow, platform Liberty
+     - Sign-off
+     - Slack gained at sign-off
+   * - Launch clock latency
+     - 2.395
+     - 2.367
+     - 2.410
+     - -0.015
+   * - Register clock to output
+     - 0.965
+     - 0.960
+     - 0.938
+     - +0.028
+   * - Cells after the register
+     - 5.411 (24)
+     - 5.172 (25)
+     - 5.131 (25)
+     - +0.281
+   * - Wires
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Capture clock latency
+     - 2.092
+     - 2.125
+     - 2.167
+     - +0.075
+   * - Reconvergence pessimism removed
+     - 0.109
+     - 0.091
+     - 0.092
+     - -0.017
+   * - Uncertainty
+     - 0.200
+     - 0.200
+     - 0.200
+     - 0
+   * - Setup time
+     - 0.348
+     - 0.346
+     - 0.345
+     - +0.003
+   * - Slack
+     - +0.154
+     - +0.443
+     - +0.507
+     - +0.353
+
+Each data cell is up to 8% slower in the flow, because the net it drives
+is heavier (the clock buffers, with mostly wire to drive, under 1%), and
+the skew of the path is -0.303 ns in the flow against -0.243 ns at sign-off.
+So 0.06 ns of the skew named under Worst setup paths comes from the
+ranges. The reconvergence credit is 0.017 ns larger in the flow for the
+same reason, and gives a little back. The flow's worst route leaves the
+register through ``_55539_`` and sign-off's through ``_55508_``, and they
+meet again at ``_57550_``. The flow reads sign-off's route at +0.163 ns.
+
+The other items are the same on both sides. Both read ``func.sdc``, with the
+5% late and early derate on cells and nets, 0.2 ns of setup uncertainty and
+a ``sg13g2_buf_2`` driving every input, and both time on-chip variation with
+reconvergence removed. The SRAM files that sign-off reads at each corner are
+byte for byte the kit's that the flow reads, and no SRAM is on this path.
+Wire delay is under 0.001 ns on every stage in both.
+
+The extraction is the remaining 0.064 ns. Both use the kit's rules file and
+scale only capacitance to the corner, by 1.12 at slow in the ``C_UNIT``
+line. The router's extraction in ``flow/final.tcl`` reads 546.6 pF of wire
+capacitance at slow against 529.8 pF in sign-off's own extraction, 3.2% more
+and 6.4% more on the median net (summed from the two SPEF files). Its
+resistance is low instead, because the database carries the RC script's
+layer values (see Supply drop below). Each via is extracted at 2 ohm rather
+than the LEF's 20 ohm, and net ``_21356_`` sums to 77 ohm against 494 ohm at
+sign-off. A second extraction by the router with the LEF's resistances, made
+ad hoc, reads the path at +0.128 ns with the kit's Liberty and +0.424 ns
+with the platform's. So the low resistance makes the flow about 0.02 ns
+optimistic here, and the rest of the two extractions' differences, the
+capacitance above all, makes it about 0.09 ns pessimistic.
+
+The fix is to read the platform's cell Liberty at all three corners, as
+sign-off does and as the flow already does for the LEF, and to keep the
+kit's SRAM files. That is the cell path in ``read_libraries`` and
+``slow_lib`` of ``flow/settings.tcl``. On this layout it should bring the
+flow to within 0.064 ns of sign-off on the worst path (+0.443 ns) and leave
+no endpoint under the 0.3 ns routed repair margin at slow, against 14 now.
+At fast the worst hold slack becomes +0.087 ns (+0.083 ns now, +0.090 ns at
+sign-off). The kit's ranges are the newer characterization, so keeping them
+is a choice of margin rather than a fault, but then the flow's slack is not
+a forecast of sign-off's.
+
+The hold buffers would mostly stay. In ``timing_fast_kit.rpt`` and
+``timing_fast_platform.rpt``, at fast on the flow's extraction, 923 of
+the 1,613 pins behind hold cells would miss hold without the hold cells on
+their worst path with the kit's Liberty, and 868 with the platform's. The
+hold cells that sit only on paths that would pass without them rise from
+435 to 455, so the Liberty accounts for about 20 of the 1,846 hold buffers.
+They pay for the SRAMs' hold time, and the SRAM models are the same on both
+sides. How many of the 6,435 setup buffers would go was not measured. Most
+went in during timing-driven placement and the placement repairs, against
+estimated parasitics and the kit's Liberty, so counting them needs a run of
+the flow with the platform's file.
+
+Supply drop
+~~~~~~~~~~~
+
+The map reads more drop than sign-off with less power, so the difference is
+in the model of the grid rather than in the current. ``read_constraints`` sources the platform's
+RC script for the placement estimates, and the router writes its values into
+the database's layer resistances. The per-micron wire values become sheet
+resistances at each layer's minimum width, and each via gets a tenth of the
+LEF's resistance. Every saved stage carries them, and the router's grid
+analysis takes its resistances from the database. Sign-off sets the LEF's
+values on every layer before it solves. The two sides:
+
+.. list-table:: VDD at full load, typical corner
+   :header-rows: 1
+
+   * - Item
+     - Drop map
+     - Sign-off
+   * - Cell Liberty
+     - kit, 0.1.4
+     - platform, 0.1.3
+   * - Activity
+     - ``full_load.saif``, 368,167 to 714,932 ns, on every pin
+     - own simulation of the same window, on every pin
+   * - Power (mW)
+     - 50.3
+     - 57.2
+   * - Sequential (mW)
+     - 13.89
+     - 20.99
+   * - Clock (mW)
+     - 16.77
+     - 16.65
+   * - Combinational (mW)
+     - 14.76
+     - 14.65
+   * - SRAMs, all 12 counted (mW)
+     - 4.90
+     - 4.90
+   * - Sources
+     - six 14 um TopMetal1 pads, x 357.9, 1068.9 and 1779.9 um on both edges
+     - the same six boxes
+   * - Metal1 (ohm/sq)
+     - 1.367
+     - 0.135
+   * - Metal2, Metal3 (ohm/sq)
+     - 0.507, 0.309
+     - 0.103
+   * - Metal4, Metal5 (ohm/sq)
+     - 0.126, 0.137
+     - 0.103
+   * - TopMetal1 (ohm/sq)
+     - 0.021
+     - 0.021
+   * - Via1 to Via4 (ohm a cut)
+     - 2.0
+     - 20
+   * - TopVia1, TopVia2 (ohm a cut)
+     - 0.40, 0.22
+     - 4.0, 2.2
+   * - Resistors in the model
+     - 201,783
+     - 375,858
+   * - Worst drop
+     - 10.50 mV (0.88%)
+     - 6.56 mV (0.55%)
+
+The map's power split is that of ``full_load.rpt`` and sign-off's that of
+its power table. The pads make no difference, since the map fed at the
+net's own pins instead of its source list reads 10.50 mV again. Each factor
+was then swapped alone. The first two rows are ``correlation_ir.tcl``,
+and the others ad hoc sessions that took sign-off's power per instance, or
+ran the solver of the OpenROAD release that sign-off runs (26Q2) on
+``final.def``:
+
+.. list-table:: VDD worst drop (mV)
+   :header-rows: 1
+
+   * - Layer resistance
+     - Power per instance
+     - Solver
+     - Drop
+   * - database
+     - map's, 50.3 mW
+     - router
+     - 10.50
+   * - LEF
+     - map's
+     - router
+     - 7.16
+   * - database
+     - sign-off's, 57.2 mW
+     - router
+     - 12.50
+   * - LEF
+     - sign-off's
+     - router
+     - 8.47
+   * - database
+     - map's
+     - sign-off's
+     - 7.60
+   * - LEF
+     - map's
+     - sign-off's
+     - 5.57
+   * - database
+     - sign-off's
+     - sign-off's
+     - 9.00
+   * - LEF
+     - sign-off's
+     - sign-off's
+     - 6.56
+
+The layer resistance is worth 2.0 to 4.0 mV, depending on the other two,
+and is the only flow setting among the three. Sign-off's solver reads 1.6
+to 3.5 mV less, with a model of nearly twice as many resistors. Sign-off's
+power adds 1.0 to 2.0 mV, against the gap. All eight runs put the worst
+point between the steering columns, at x 1368 to 1508 um. VSS goes the same
+way, with 10.20 mV in the map, 6.93 mV with the LEF's resistances and 6.45
+mV at sign-off.
+
+Sign-off's power is 6.9 mW higher, and its flops take 7.1 mW more, with the
+same pin activities on both sides. For a flop whose data pins do not toggle
+the difference is the Liberty's default clock-pin group, which sign-off
+adds to the matching conditional one. ``u_core_reset_sync.stable`` takes
+3.04 uW in the map and 6.05 uW at sign-off, and that default group is worth
+3.01 uW at 137.5 MHz. Over all flops it accounts for about 5.8 of the 7.1
+mW.
+
+The fix is to put the LEF's resistances back after the RC script, in
+``read_constraints`` so that no saved stage carries the others, or at least
+before the grid analysis in ``scripts/ir_map.tcl`` and the extraction in
+``flow/final.tcl``. With the same power the map then reads 7.16 mV (0.60%)
+on VDD and 6.93 mV (0.58%) on VSS. The 0.6 mV that remains against sign-off
+is its solver, less its higher flop power. Restoring them before the
+extraction costs the worst setup path about 0.02 ns, as above.
 
 What was not done
 -----------------
 
 - The useful-skew step on the broadcast paths was not tried.
-- The 0.35 ns between the flow's and sign-off's setup slack was not traced.
+- The 3.2% more wire capacitance of the router's extraction, with the same
+  rules file as sign-off's, was not traced inside the two extractions.
+- The number of setup buffers that the platform's Liberty would save was not
+  measured. The hold figure counts a pin's slack less the delay of the hold
+  cells on its worst path, with loads and slews left as they are.
+- Whether the placement estimates change when the LEF's resistances are put
+  back after the RC script was not checked.
+- About 1.3 mW of sign-off's extra flop power was not traced, and the solver
+  comparison was run on VDD alone.
+- Neither fix was applied, since both change flow settings.
 - The channel figures include tracks under the supply straps.
