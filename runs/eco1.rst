@@ -1,0 +1,308 @@
+ECO 1, register path across resets
+==================================
+
+The bridge and the register file keep an APB write from crossing a core
+reset with two counters. The register file refuses every request that it
+sees within 15 clk cycles of leaving reset, and the bridge starts nothing
+for 7 pclk cycles after ``presetn`` and for 5 after it has seen the core
+leave reset. Both rest on the specified ratio (pclk 50 MHz, clk 137.5 MHz).
+At a slower pclk the bridge can raise the request for an access that began
+before the end of a core reset after the register file has re-armed, and
+the write then lands after the reset. An access that straddles a core
+reset must never take effect after it, and no port may accept a transfer
+while the logic behind it is in reset. The change will make both hold at
+any pclk up to 50 MHz. This note records the testbench runs that show the
+fault on the frozen RTL.
+
+Failing runs before the change
+------------------------------
+
+The testbench patch adds the plusarg ``+pclk_ns`` for the APB clock period.
+Its default of 20 ns keeps the odd start offset and every existing run as
+it was. Two new runs were added, and we ran each at pclk 50, 20 and 5 MHz
+(``+pclk_ns=20``, ``50`` and ``200``) on the frozen RTL in the simulator,
+with the functional cell and SRAM models. Both do the usual setup (table,
+LOADING, THRESHOLD, RUN) and then keep detections flowing while the cases
+run. Their result words are not compared, and one checked detection closes
+each run.
+
+- ``reset_core_ratio`` has 24 cases of ``rst_n`` alone. A write to
+  LOADING, THRESHOLD or TABLE_ADDR is set up in each pclk cycle from -2 to
+  +2 around the falling edge of ``rst_n`` and from -2 to +3 around its
+  rising edge. The edge lies 0.4 of a cycle after the pclk edge that opens
+  cycle 0. Each sweep is run with a 10 ns reset and with a reset of five pclk
+  cycles plus 3.1 ns, and each reset length also gets a read of CAPABILITY
+  in the first cycle after the reset.
+- ``reset_apb_ratio`` has 14 cases of ``presetn`` alone, asserted 0.05 to
+  3.05 pclk cycles after the setup phase of a write, for 10 ns and for four
+  cycles plus 3.1 ns. The next access (a write to another register and a
+  read back, in either order) is set up in the first pclk cycle that the
+  master has free after the release. A last case holds both resets
+  together over a write.
+
+The checks are the rules below. A miss fails the run, and every case
+prints one line with its response and the register value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Check
+   * - Write set up before ``rst_n`` rises
+     - Once accesses are served again, the register reads 0, whatever the
+       response was.
+   * - Write set up after ``rst_n`` rises
+     - PSLVERR and the register reads 0, or OKAY and the register reads
+       exactly the written value.
+   * - Every core reset
+     - An access is served within 30 pclk cycles plus 100 clk cycles of
+       ``rst_n`` rising. ``snap_ready`` and ``res_valid`` are low while
+       ``rst_n`` is asserted. A read of CAPABILITY that ends OKAY returns
+       its value.
+   * - ``presetn`` alone
+     - The abandoned write gets no response, and ``pready`` is never high
+       while ``presetn`` is asserted or outside an access. Its register
+       then holds its previous value or exactly the written one, and never
+       the next write's data. The next write ends OKAY and its register
+       holds its value. Reads end OKAY and agree, and the third register
+       and CONTROL do not change.
+   * - Both resets together
+     - THRESHOLD reads 0 afterwards, and the next write ends with PSLVERR
+       and no effect or with OKAY and its value.
+
+Only ``reset_core_ratio`` fails, and only at 5 MHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - pclk 50 MHz
+     - pclk 20 MHz
+     - pclk 5 MHz
+   * - ``reset_core_ratio``
+     - pass
+     - pass
+     - fail, 4 of 24 cases
+   * - ``reset_apb_ratio``
+     - pass
+     - pass
+     - pass
+   * - ``reset_clk``, ``reset_pclk``
+     - pass
+     - pass
+     - watchdog in the table load
+
+The four failures in ``+test=reset_core_ratio +pclk_ns=200`` are writes
+set up in cycle -1 or 0 of a 10 ns reset, at both of its edges. Each was
+answered OKAY and landed after the reset:
+
+.. code-block:: text
+
+   BENCH FAIL 2484904.300 ns: write of THRESHOLD set up in cycle -1 from the start of a 10.0 ns core reset answered OKAY and took effect after the reset: reads 5ac30013, expected 0
+   BENCH FAIL 2495504.300 ns: write of TABLE_ADDR set up in cycle 0 from the start of a 10.0 ns core reset answered OKAY and took effect after the reset: reads 00000023, expected 0
+   BENCH FAIL 2537904.300 ns: write of LOADING set up in cycle -1 from the end of a 10.0 ns core reset answered OKAY and took effect after the reset: reads 00c30063, expected 0
+   BENCH FAIL 2548504.300 ns: write of THRESHOLD set up in cycle 0 from the end of a 10.0 ns core reset answered OKAY and took effect after the reset: reads 5ac30073, expected 0
+   BENCH FAIL 4 errors in reset_core_ratio
+
+The same write at 50 MHz (``+test=reset_core_ratio +pclk_ns=20``) is
+refused as the interface description requires:
+
+.. code-block:: text
+
+   tb 340334.300 ns: write of THRESHOLD set up in cycle 0 from the end of a 10.0 ns core reset: PSLVERR, reads 00000000, served again 13 pclk cycles after rst_n rose
+
+Every other write passes at all three rates, including all writes around
+the long resets. The first access was served again well inside the bound
+in every case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - pclk
+     - Bound (pclk cycles)
+     - ``reset_core_ratio``
+     - Both resets
+   * - 50 MHz
+     - 66.4
+     - 13 to 21
+     - 22
+   * - 20 MHz
+     - 44.5
+     - 10 to 18
+     - 20
+   * - 5 MHz
+     - 33.6
+     - 10 to 18
+     - 20
+
+At 50 MHz the read of CAPABILITY in the first cycle after either reset
+ended with PSLVERR, and at 20 and 5 MHz it was served with the right value.
+Both outcomes are allowed.
+
+Why the counters allow it
+-------------------------
+
+We traced the first failing case with a probe on the bridge and the
+register file, added to a scratch copy of the testbench and run at 5 MHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Time (ns)
+     - Event
+   * - 2,482,504.3
+     - Write of THRESHOLD set up, bus idle before it
+   * - 2,482,783.3
+     - ``rst_n`` falls
+   * - 2,482,793.3
+     - ``rst_n`` rises
+   * - 2,482,802.6
+     - Core reset released on the second clk edge, no pclk edge since it
+       fell, so ``clk_in_reset`` stays 0
+   * - 2,482,903.3
+     - Bridge raises the request, arming count at 13
+   * - 2,482,911.7
+     - Request seen in the clk domain, arming count at 15, served
+   * - 2,483,503.3
+     - ``pready`` with OKAY
+
+Three facts combine here:
+
+- The bridge learns of a core reset only through the two-flop pclk
+  synchronizer of the core reset. The core reset synchronizer stretches a
+  10 ns ``rst_n`` to about 20 ns, and at 5 MHz no pclk edge need fall
+  inside it. The bridge then neither refuses nor abandons the access.
+- With the bus idle, the bridge raises the request on the second pclk edge
+  after the setup phase, which at 5 MHz is up to 400 ns after a reset that
+  came just after the setup.
+- The register file refuses a request only while its arming count runs,
+  which is 15 clk cycles (109 ns) after its reset ends. The request
+  synchronizer adds two clk cycles, so a request raised more than about 13
+  clk cycles after the release is served as a new write.
+
+The interface description ("Where requests meet", row "APB access across
+the end of a core reset") sizes the window for a request that the bridge
+raises up to three pclk cycles after the reset starts, and gives pclk above
+about 40 MHz for it. Here the request came at least 100 ns after the
+release in the cycle -1 cases and about 300 ns after it in the cycle 0
+cases.
+
+The long resets pass at every rate because the bridge does see them. While
+``clk_in_reset`` is high it answers PSLVERR at once, and it starts nothing
+until 5 pclk cycles after ``clk_in_reset`` falls. A new request therefore
+reaches the register file at least 7 pclk cycles after the release (140 ns
+at 50 MHz), when it is armed. A request that was raised before the reset
+reads high in the request synchronizer after the release, so the arming
+count stops and the request is refused. A slower pclk only widens both
+margins.
+
+To find where the short reset starts to fail, we ran ``reset_core_ratio``
+at more pclk periods, with the reset edge also moved to 0.05, 0.2 and 0.7
+of a cycle in a scratch copy of the testbench. The table gives the failing
+cases out of 24:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - pclk period (ns)
+     - Edge at 0.05
+     - 0.2
+     - 0.4 (patched runs)
+     - 0.7
+   * - 20, 50, 55
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 60
+     - 1
+     - 1
+     - 0
+     - 0
+   * - 65
+     - 1
+     - 2
+     - 1
+     - 0
+   * - 80
+     - 1
+     - 2
+     - 2
+     - 0
+   * - 100
+     - 1
+     - 2
+     - 2
+     - 2
+   * - 200
+     -
+     -
+     - 4
+     -
+
+The first failure is at 60 ns (16.7 MHz). This agrees with the counters. A
+short reset that the bridge misses must begin after the pclk edge that
+opens the setup phase, so the request follows the core release by at most
+two pclk periods less about 17 ns. It is served once that exceeds about 95
+ns, which needs a pclk period above about 56 ns.
+
+APB reset alone
+---------------
+
+``reset_apb_ratio`` passes at all three rates. The abandoned write was
+dropped when ``presetn`` came before the register file had taken the
+request, and it completed with its own address and data when it came
+later. At 50 MHz it was dropped up to 2.05 cycles after the setup and
+completed from 2.4, and at 20 and 5 MHz it was dropped up to 1.4 and
+completed from 2.05. For example, in ``+test=reset_apb_ratio +pclk_ns=200``:
+
+.. code-block:: text
+
+   tb 2507104.300 ns: presetn 280.0 ns after the setup of a write of LOADING, held 10.0 ns: abandoned and dropped, LOADING reads 003c0029, next access set up in pclk cycle 1 after the release
+   tb 2516904.300 ns: presetn 410.0 ns after the setup of a write of THRESHOLD, held 10.0 ns: abandoned and completed, THRESHOLD reads 5ac30043, next access set up in pclk cycle 1 after the release
+
+These outcomes do not depend on the ratio below 50 MHz. After ``presetn``
+the bridge answers nothing for 2 pclk cycles, starts nothing for 7 and
+waits for the acknowledge to read low, so the held address and data stay
+for at least 4 pclk cycles after the request falls. The register file uses
+them within 5 clk cycles. A slower pclk lengthens the first and leaves the
+second.
+
+The next access was set up in the first pclk cycle after the release,
+except after the 10 ns ``presetn`` at the two earliest points, where the
+master was still ending the abandoned access and set it up in the second.
+With both resets held together over a write, the write was abandoned,
+THRESHOLD read 0 and the next write ended OKAY at all three rates.
+
+Existing runs and Verilator
+---------------------------
+
+With the patch and the default pclk, all eleven existing runs give logs
+identical to those of the frozen testbench, ``reset_clk`` and
+``reset_pclk`` among them.
+
+The patched testbench builds in Verilator 5.046 (``--binary --timing``).
+The case lines of the eight runs above match those of the simulator. A run
+at 5 MHz takes about 10 s of wall-clock time there, mostly in the table
+load, against 2 to 3 s at 50 MHz and the 20 s limit of sign-off.
+
+Not checked
+-----------
+
+- The patched runs place the reset edge at 0.4 of a pclk cycle only. The
+  other positions were run in the scratch sweep above.
+- The testbench cannot tell whether an OKAY write set up before a reset
+  was completed before the reset began. It checks that the register reads
+  0 instead.
+- The result words of the detections that run during the cases are not
+  compared. Only the closing detection is.
+- The existing runs were not made rate-aware. At ``+pclk_ns=200`` both
+  ``reset_clk`` and ``reset_pclk`` stop at their watchdogs during the
+  table load, because their limits are counted for 50 MHz. Their cases
+  were not reached at 5 MHz.
+- Only the RTL was run, with one clk to pclk phase per case.
