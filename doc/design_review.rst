@@ -158,3 +158,70 @@ the specification before the RTL of the unit concerned was written.
        and all BIST and functional logic uses its output. It is listed
        among the crossings.
      - sign-off ``crossings``, ``mbist``
+
+ECO 1 review
+------------
+
+The change that replaces the register path's counters with the relink and
+flush handshakes (ECO 1) was reviewed before it was applied, by working its
+reset cases through the two RTL files with a harness of their own at pclk
+50, 20 and 5 MHz, with resets of every length and synchronizers that
+resolve a cycle late. Five faults were shown. Rows E3 and E4 were settled
+by the outcome that the interface description now gives, E2 was present in
+release 1.0 as well, and the others were fixed in the proposed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A second short core reset during a relink, while the bridge had not
+       answered yet. The bridge answered a request that it had sampled
+       before that reset, the register file armed on the answer, and a
+       write set up during the second reset was served after it.
+     - high
+     - An access on the bus when the bridge gives its answer ends with
+       PSLVERR. The register file synchronizes the answer inverted, so it
+       reads high after a reset until a sample taken after the reset shows
+       it low.
+     - ``reset_core_ratio`` (a 10 ns reset 1 to 6 pclk cycles after a long
+       one), at three rates
+   * - E2
+     - A core reset while the acknowledge was on its way to the bridge
+       cleared the response, so a read ended OKAY with 0, and a refused
+       write ended OKAY with no effect.
+     - high
+     - The acknowledge's error flag resets to 1, so a response cut by a
+       core reset ends with PSLVERR.
+     - ``reset_core_ratio`` (read of LOADING set up 0 to 5 cycles before a
+       reset), at three rates
+   * - E3
+     - A back-to-back transfer set up in the cycle in which the bridge
+       first saw the relink request was refused, although it began after
+       the reset had ended.
+     - medium
+     - Restated. Every transfer on the bus when the bridge answers the
+       relink ends with PSLVERR, and one set up later waits and is served.
+     - ``reset_core_ratio`` (first access after each reset served within
+       the bound)
+   * - E4
+     - A transfer set up after the bridge saw the core reset end, but
+       before it saw the relink request, started and was refused by the
+       register file.
+     - medium
+     - Restated. An access that reaches the register file before the relink
+       has finished ends with PSLVERR and has no effect.
+     - ``reset_core_ratio`` (writes set up after ``rst_n`` rises)
+   * - E5
+     - After every core reset the register file answered a flush that the
+       bridge had not asked for, and the bridge held its next start for a
+       cycle.
+     - low
+     - The flush request is synchronized inverted, so a core reset alone
+       never reads as one.
+     - ``reset_apb_ratio``, ``reset_core_ratio``

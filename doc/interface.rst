@@ -316,8 +316,10 @@ bins. Word ``a`` belongs to bin ``a[9:2]`` and holds steering elements
 - The tables keep their contents through both resets. Memory BIST
   overwrites them.
 
-Start-up sequence: release both resets, keep RUN at 0, write LOADING and
-THRESHOLD, load the 1,024 table words, then set RUN.
+Start-up sequence: release both resets, read CAPABILITY until it answers
+OKAY, keep RUN at 0, write LOADING and THRESHOLD, load the 1,024 table
+words, then set RUN. The first reads may end with PSLVERR while the
+register path relinks after the core reset (see "Where requests meet").
 
 Where requests meet
 -------------------
@@ -353,32 +355,36 @@ Where requests meet
        result. ``mbist_done`` rises when the march has finished.
    * - Leaving BIST
      - BIST overwrites every memory, including the tables. Lower
-       ``mbist_mode``, apply a core reset, reload the tables and set RUN.
+       ``mbist_mode``, apply a core reset, read CAPABILITY until it answers
+       OKAY, reload the tables and set RUN.
    * - Core reset alone
      - The pipeline, queue, sequence counter and registers are cleared.
        ``snap_ready`` and ``res_valid`` stay low. Detections in flight are
        lost. Tables keep their contents. While the reset reads asserted in
-       pclk, every APB access completes at once with PSLVERR.
+       pclk, every APB access completes at once with PSLVERR. After the
+       reset the register path relinks, as in the next two rows.
    * - APB access across the start of a core reset
      - It either completes before the reset with its normal response, or
        ends with PSLVERR. A write that ends with PSLVERR may have landed
-       before the reset, whose registers it then clears.
+       before the reset, whose registers it then clears. A response that
+       the reset cuts short ends with PSLVERR, never OKAY.
    * - APB access across the end of a core reset
-     - While the bridge still reads the core in reset, an access ends at
-       once with PSLVERR and raises no request. A request that is already
-       raised when the core leaves reset, or that reaches the core within
-       15 core cycles of it, is answered with PSLVERR and has no effect. An
-       access that starts after the bridge has seen the reset end behaves
-       normally. The 15-cycle window covers a request that the bridge
-       raises up to three pclk cycles after the reset starts, which holds
-       for pclk above about 40 MHz with clk at 137.5 MHz.
+     - After each core reset the register file serves no access until the
+       bridge has answered its relink request. An access that is on the bus
+       when the bridge gives that answer, or that reaches the register file
+       before it, ends with PSLVERR and has no effect. An access set up
+       after the answer waits with PREADY low until the relink has finished
+       and is then served. So no access set up before the end of a core
+       reset takes effect after it, at any pclk up to 50 MHz. The relink
+       takes about eight pclk cycles and ten core cycles after ``rst_n``
+       rises, also after power-on. The testbench allows 30 pclk cycles and
+       100 core cycles for the first served access, and measured 11 to 22
+       pclk cycles at 5 to 50 MHz.
    * - APB reset alone
-     - The access in flight is abandoned without a response. The core
-       side completes it with its original address and data if it had
-       already taken the request, and otherwise never sees it. No register
-       changes in any other way. After ``presetn`` is released the bridge
-       answers nothing for 2 pclk cycles, starts nothing for 7, and takes a
-       new access once the core side has finished the old one. This relies
-       on the core using the held values within 5 core cycles of the
-       request falling, against at least 4 pclk cycles before the bridge
-       can load new ones, which holds at the specified clock ratio.
+     - The access in flight is abandoned without a response. The register
+       file completes it with its own address and data if it had already
+       taken the request, and otherwise never sees it. No register changes
+       in any other way. After ``presetn`` is released, an access waits
+       with PREADY low until the register file has answered a flush, which
+       it does once no access is in progress, and is then served with its
+       own address and data. This holds at any pclk up to 50 MHz.

@@ -33,7 +33,31 @@
      @(posedge pclk);
      #(1.0);
      if (preset_event) begin
-@@ -1069,6 +1077,348 @@
+@@ -598,6 +606,15 @@
+     if (start) write_reg(CONTROL, 32'h1);
+   endtask
+ 
++  // After a core reset the register path relinks, and an access that meets the relink ends
++  // with PSLVERR, so set-up starts once CAPABILITY answers.
++  task automatic wait_relink(input string what);
++    logic [31:0] data;
++    bit error = 1'b1;
++    for (int tries = 0; tries < 20 && error; tries++) apb_read(CAPABILITY, data, error);
++    if (error) fail({"CAPABILITY still answers PSLVERR after 20 reads, ", what});
++  endtask
++
+   task automatic power_on_reset();
+     #(1.0);
+     rst_n = 1'b0;
+@@ -607,6 +624,7 @@
+     #(9.1);
+     rst_n = 1'b1;
+     wait_cycles(8);
++    wait_relink("power-on");
+   endtask
+ 
+   task automatic wait_idle(input int limit, input string what);
+@@ -1069,6 +1087,443 @@
      final_checks();
    endtask
  
@@ -190,11 +214,99 @@
 +    write_reg(CONTROL, 32'h1);
 +  endtask
 +
++  // A long core reset, then a 10 ns one that starts gap pclk cycles after the first ends,
++  // while the register path relinks. The write is set up in cycle n from the second start.
++  task automatic double_reset_case(input int gap, input int n, input int target, input logic [31:0] value);
++    logic [11:0] address;
++    logic [31:0] data;
++    logic [31:0] after;
++    bit error;
++    bit aborted;
++    int cycles;
++    realtime start;
++    realtime second_fall;
++    realtime second_rise;
++    string what;
++
++    address = case_address(target);
++    @(posedge pclk);
++    start = $realtime;
++    second_fall = start + (8 + gap) * pclk_ns + 0.4 * pclk_ns + 3.1;
++    second_rise = second_fall + 10.0;
++    fork
++      begin
++        repeat (8 + gap + n) @(posedge pclk);
++        #(0.5);
++        apb_access(1'b1, address, value, data, error, aborted);
++      end
++      begin
++        #(0.4 * pclk_ns);
++        clk_reset_assert();
++        #(5.0 * pclk_ns + 3.1 - 0.2);
++        rst_n = 1'b1;
++        #(second_fall - $realtime);
++        clk_reset_assert();
++        #(10.0 - 0.2);
++        rst_n = 1'b1;
++      end
++    join
++    what = $sformatf("write of %s set up in cycle %0d from the start of a 10 ns core reset %0d pclk cycles after a long one",
++                     case_name(target), n, gap);
++    read_when_served(address, second_rise, after, cycles, what);
++    if (after !== 32'h0)
++      fail($sformatf("%s answered %s and took effect after the reset: reads %08h, expected 0", what, response(error), after));
++    note($sformatf("%s: %s, reads %08h, served again %0d pclk cycles after rst_n rose",
++                   what, response(error), after, cycles));
++    write_config();
++    write_reg(CONTROL, 32'h1);
++  endtask
++
++  // A read of LOADING set up in cycle n from the start of a 10 ns core reset, so that for
++  // the earlier cycles the reset meets the response on its way back.
++  task automatic read_across_reset_case(input int n);
++    logic [31:0] held;
++    logic [31:0] data;
++    logic [31:0] after;
++    bit error;
++    bit aborted;
++    int cycles;
++    realtime start;
++    realtime rise_at;
++    string what;
++
++    held = 32'h00A5_5A00 | (n & 32'hFF);
++    write_reg(LOADING, held);
++    @(posedge pclk);
++    start = $realtime;
++    rise_at = start + 10.4 * pclk_ns + 10.0;
++    fork
++      begin
++        repeat (9 + n) @(posedge pclk);
++        #(0.5);
++        apb_access(1'b0, LOADING, 32'h0, data, error, aborted);
++      end
++      begin
++        #(10.4 * pclk_ns);
++        clk_reset_assert();
++        #(10.0 - 0.2);
++        rst_n = 1'b1;
++      end
++    join
++    what = $sformatf("read of LOADING set up in cycle %0d from the start of a 10 ns core reset", n);
++    if (!error && data !== held)
++      fail($sformatf("%s answered OKAY with %08h, LOADING held %08h", what, data, held));
++    read_when_served(LOADING, rise_at, after, cycles, what);
++    if (after !== 32'h0) fail($sformatf("%s: LOADING reads %08h after the reset, expected 0", what, after));
++    note($sformatf("%s: %s with %08h, served again %0d pclk cycles after rst_n rose", what, response(error), data, cycles));
++    write_config();
++    write_reg(CONTROL, 32'h1);
++  endtask
++
 +  task automatic run_reset_core_ratio();
 +    real lengths [2];
 +    int index = 0;
 +    lengths = '{10.0, 5.0 * pclk_ns + 3.1};
-+    watchdog_cycles = 70000 + longint'(3000 * 8 * pclk_ns / period_ns);
++    watchdog_cycles = 70000 + longint'(5000 * 8 * pclk_ns / period_ns);
 +    watch_apb = 1'b1;
 +    setup_engine(1'b1);
 +    read_reg(CAPABILITY, capability_word);
@@ -212,6 +324,13 @@
 +      end
 +      core_reset_case(1'b1, 1, lengths[l], 1'b0, 0, 32'h0);
 +    end
++    for (int gap = 1; gap <= 6; gap++) begin
++      for (int n = -1; n <= 0; n++) begin
++        double_reset_case(gap, n, index % 3, 32'h5AC3_0000 | (index << 4) | 32'h3);
++        index++;
++      end
++    end
++    for (int n = -5; n <= 0; n++) read_across_reset_case(n);
 +    stop_traffic("after the core reset cases");
 +    final_checks();
 +  endtask
@@ -382,7 +501,15 @@
    // RUN: REGISTERS
    task automatic run_registers();
      logic [31:0] data;
-@@ -1405,6 +1755,8 @@
+@@ -1376,6 +1831,7 @@
+     #(100.0);
+     rst_n = 1'b1;
+     wait_cycles(8);
++    wait_relink("after the reset that ends BIST");
+     while (sender_busy) next_cycle();
+     check_results = 1'b1;
+     expect_results = 1'b1;
+@@ -1405,6 +1861,8 @@
        "backpressure": run_backpressure(seed);
        "reset_clk":    run_reset_clk();
        "reset_pclk":   run_reset_pclk();

@@ -279,6 +279,109 @@ master was still ending the abandoned access and set it up in the second.
 With both resets held together over a write, the write was abandoned,
 THRESHOLD read 0 and the next write ended OKAY at all three rates.
 
+The change
+----------
+
+``eco/eco1_rtl.patch`` replaces both counters with handshakes that carry
+their own proof, so no case depends on the clock ratio.
+
+- Relink after a core reset. The register file raises ``relink_req`` after
+  each of its resets, once the bridge's answer reads low in a sample taken
+  after the reset, and serves nothing until the answer reads high. The
+  bridge answers only with no request in flight. The answer may rest on a
+  request that it sampled before a later short reset, so every transfer on
+  the bus when it answers ends with PSLVERR, and a transfer set up later
+  waits for the relink and is served. The answer is synchronized inverted
+  in the clk domain, so that it reads high after a reset until a real
+  sample shows it low.
+- Flush after an APB reset. ``flush_done`` is low from ``presetn`` until
+  the register file answers, which it does once no access is in progress,
+  and it takes no new request while the flush is asked for or answered.
+  The bridge starts nothing until the answer has fallen again, so the held
+  address and data stay put while the register file may still use them.
+- The acknowledge's error flag resets to 1, so a response that a core
+  reset cuts short ends with PSLVERR (row E2 of the design review, a fault
+  that release 1.0 has too).
+
+Register names are kept where the function is unchanged. The four new
+crossings (``relink_q``, ``relink_ack_q``, ``flush_done_q``,
+``flush_ack_q``) each pass a ``doa_sync`` in the receiving domain. The
+register file's ``arm_count`` and the bridge's ``settle`` are gone.
+
+The outcomes in the interface description ("Where requests meet") were
+restated to match. The one change that software sees is at start-up and
+after every core reset: an access made while the register path relinks can
+end with PSLVERR, so the start-up sequence now reads CAPABILITY until it
+answers OKAY. The testbench patch does so in ``power_on_reset`` and after
+the reset that ends BIST.
+
+Review
+------
+
+The proposed change was given to a reviewer with only the interface
+description's reset cases, the two RTL files and the change. It showed five
+faults (rows E1 to E5 of the design review). E1, a second short core reset
+during a relink, let a write set up during that reset land after it at
+every rate. E2 let a read cut by a core reset end OKAY with 0, and is in
+release 1.0 too. Both are fixed above, E3 and E4 were settled by the
+restated outcome, and E5 was fixed. The testbench patch adds the cases that
+cover E1 and E2 to ``reset_core_ratio``: a 10 ns reset 1 to 6 pclk cycles
+after a long one, with a write set up in cycle -1 or 0 of it, and a read of
+LOADING set up 0 to 5 cycles before a 10 ns reset.
+
+The reviewer's harness was also run on the final RTL, 40 seeds at each of
+pclk 50, 20 and 5 MHz, each with and without late-resolving synchronizers:
+1.47 million transfers, no stale or double effect, no changed held data and
+no hang. One error was reported with late resolution at 50 MHz, a write
+decoded on the clk edge at which ``rst_n`` fell. The reset clears that
+register at the same edge, so it is a race of the harness's checker, not
+an effect after the reset.
+
+Runs after the change
+---------------------
+
+The testbench with its patch on the frozen RTL and on the patched RTL, in
+the simulator (failed cases out of 42 for ``reset_core_ratio``, which now
+has the 18 review cases too, and out of 15 for ``reset_apb_ratio``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run, RTL
+     - pclk 50 MHz
+     - pclk 20 MHz
+     - pclk 5 MHz
+   * - ``reset_core_ratio``, frozen
+     - 2 (E2)
+     - 9
+     - 12
+   * - ``reset_core_ratio``, patched
+     - 0
+     - 0
+     - 0
+   * - ``reset_apb_ratio``, frozen
+     - 0
+     - 0
+     - 0
+   * - ``reset_apb_ratio``, patched
+     - 0
+     - 0
+     - 0
+
+.. code-block:: text
+
+   frozen, +pclk_ns=20:
+   BENCH FAIL 378814.300 ns: read of LOADING set up in cycle -5 from the start of a 10 ns core reset answered OKAY with 00000000, LOADING held 00a55afb
+   frozen, +pclk_ns=200:
+   BENCH FAIL 2773704.300 ns: write of THRESHOLD set up in cycle 0 from the start of a 10 ns core reset 2 pclk cycles after a long one answered OKAY and took effect after the reset: reads 5ac30193, expected 0
+   patched, +pclk_ns=200:
+   tb 2772904.300 ns: write of THRESHOLD set up in cycle 0 from the start of a 10 ns core reset 2 pclk cycles after a long one: PSLVERR, reads 00000000, served again 17 pclk cycles after rst_n rose
+
+The eleven runs of release 1.0 pass on the patched RTL with the patched
+testbench, which also builds in Verilator. The frozen RTL's failures stay
+in the record. They are the reason for the ECO.
+
 Existing runs and Verilator
 ---------------------------
 
