@@ -57,7 +57,7 @@
    endtask
  
    task automatic wait_idle(input int limit, input string what);
-@@ -1069,6 +1087,443 @@
+@@ -1069,6 +1087,473 @@
      final_checks();
    endtask
  
@@ -302,17 +302,10 @@
 +    write_reg(CONTROL, 32'h1);
 +  endtask
 +
-+  task automatic run_reset_core_ratio();
++  task automatic core_reset_sweep();
 +    real lengths [2];
 +    int index = 0;
 +    lengths = '{10.0, 5.0 * pclk_ns + 3.1};
-+    watchdog_cycles = 70000 + longint'(5000 * 8 * pclk_ns / period_ns);
-+    watch_apb = 1'b1;
-+    setup_engine(1'b1);
-+    read_reg(CAPABILITY, capability_word);
-+    start_traffic();
-+    wait_cycles(400);
-+
 +    for (int l = 0; l < 2; l++) begin
 +      for (int n = -2; n <= 2; n++) begin
 +        core_reset_case(1'b0, n, lengths[l], 1'b1, index % 3, 32'h5AC3_0000 | (index << 4) | 32'h3);
@@ -331,6 +324,16 @@
 +      end
 +    end
 +    for (int n = -5; n <= 0; n++) read_across_reset_case(n);
++  endtask
++
++  task automatic run_reset_core_ratio();
++    watchdog_cycles = 70000 + longint'(5000 * 8 * pclk_ns / period_ns);
++    watch_apb = 1'b1;
++    setup_engine(1'b1);
++    read_reg(CAPABILITY, capability_word);
++    start_traffic();
++    wait_cycles(400);
++    core_reset_sweep();
 +    stop_traffic("after the core reset cases");
 +    final_checks();
 +  endtask
@@ -474,34 +477,61 @@
 +    write_reg(CONTROL, 32'h1);
 +  endtask
 +
-+  task automatic run_reset_apb_ratio();
++  task automatic apb_reset_sweep();
 +    real offsets [7] = '{0.05, 0.4, 1.05, 1.4, 2.05, 2.4, 3.05};
 +    real lengths [2];
 +    int index = 0;
 +    lengths = '{10.0, 4.0 * pclk_ns + 3.1};
-+    watchdog_cycles = 70000 + longint'(3000 * 8 * pclk_ns / period_ns);
-+    watch_apb = 1'b1;
-+    setup_engine(1'b1);
 +    shadow[0] = loading_value;
 +    shadow[1] = threshold_value;
 +    shadow[2] = 32'h0;
-+    start_traffic();
-+    wait_cycles(400);
-+
 +    for (int l = 0; l < 2; l++)
 +      for (int i = 0; i < 7; i++) begin
 +        apb_reset_case(index, offsets[i] * pclk_ns, lengths[l]);
 +        index++;
 +      end
 +    both_resets_case(lengths[1]);
++  endtask
++
++  task automatic run_reset_apb_ratio();
++    watchdog_cycles = 70000 + longint'(3000 * 8 * pclk_ns / period_ns);
++    watch_apb = 1'b1;
++    setup_engine(1'b1);
++    start_traffic();
++    wait_cycles(400);
++    apb_reset_sweep();
 +    stop_traffic("after the APB reset cases");
++    final_checks();
++  endtask
++
++  // Both sweeps at pclk 50, 20 and 5 MHz in one run. The tables are loaded at the first
++  // rate, and the period changes between sweeps while the bus is idle.
++  task automatic run_reset_ratio();
++    real periods [3] = '{20.0, 50.0, 200.0};
++    watchdog_cycles = 70000 + longint'(8000 * 8 * 200.0 / period_ns);
++    watch_apb = 1'b1;
++    setup_engine(1'b1);
++    read_reg(CAPABILITY, capability_word);
++    start_traffic();
++    wait_cycles(400);
++    foreach (periods[p]) begin
++      pclk_ns = periods[p];
++      wait_pclk(4);
++      note($sformatf("pclk period %0.1f ns", pclk_ns));
++      core_reset_sweep();
++      write_reg(TABLE_ADDR, 32'h0);
++      write_config();
++      write_reg(CONTROL, 32'h1);
++      apb_reset_sweep();
++    end
++    stop_traffic("after the reset cases");
 +    final_checks();
 +  endtask
 +
    // RUN: REGISTERS
    task automatic run_registers();
      logic [31:0] data;
-@@ -1376,6 +1831,7 @@
+@@ -1376,6 +1861,7 @@
      #(100.0);
      rst_n = 1'b1;
      wait_cycles(8);
@@ -509,12 +539,13 @@
      while (sender_busy) next_cycle();
      check_results = 1'b1;
      expect_results = 1'b1;
-@@ -1405,6 +1861,8 @@
+@@ -1405,6 +1891,9 @@
        "backpressure": run_backpressure(seed);
        "reset_clk":    run_reset_clk();
        "reset_pclk":   run_reset_pclk();
 +      "reset_core_ratio": run_reset_core_ratio();
 +      "reset_apb_ratio":  run_reset_apb_ratio();
++      "reset_ratio":      run_reset_ratio();
        "registers":    run_registers();
        "errors":       run_errors();
        "gap":          run_gap();

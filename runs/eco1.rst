@@ -378,6 +378,14 @@ has the 18 review cases too, and out of 15 for ``reset_apb_ratio``):
    patched, +pclk_ns=200:
    tb 2772904.300 ns: write of THRESHOLD set up in cycle 0 from the start of a 10 ns core reset 2 pclk cycles after a long one: PSLVERR, reads 00000000, served again 17 pclk cycles after rst_n rose
 
+Sign-off takes at most twelve bench runs and release 1.0 has eleven, so the
+ECO's configuration adds one run, ``reset_ratio``. It does both sweeps at
+pclk 50, 20 and 5 MHz in turn, with the tables loaded at 50 MHz and the
+period changed between sweeps while the bus is idle. On the frozen RTL it
+failed 12 cases before it stopped (2 at 50 MHz, 9 at 20 MHz, 1 at 5 MHz),
+and on the patched RTL it passed, in 3.9 s of the simulator's time. The two
+single-rate runs stay in the testbench for diagnosis with ``+pclk_ns``.
+
 The eleven runs of release 1.0 pass on the patched RTL with the patched
 testbench, which also builds in Verilator. The frozen RTL's failures stay
 in the record. They are the reason for the ECO.
