@@ -65,10 +65,12 @@ fill, every layer that the block draws meets the kit's density limits over
 the die and over each 800 um window, as measured in "Metal fill and
 density" (section Density before and after fill).
 
-The block draws no TopMetal2, which belongs to the SoC over the whole die.
-The kit's rule TM2.c sets a chip-level minimum of 25% TopMetal2, so the
-SoC's own TopMetal2 routing, supply taps and fill must bring TopMetal2 over
-the block's area to the kit's density.
+The block meets the kit's density rules on every layer that it draws. The
+kit's density deck, run by sign-off on the layout of 001541b, failed only
+TM2.c ("Metal fill and density", section TopMetal2). The block draws no
+TopMetal2, which belongs to the SoC over the whole die. The SoC runs the
+density deck at chip level, where its own TopMetal2 routing, supply taps and
+fill must bring TM2.c to 25% over the block's area.
 
 The table below was printed by ``scripts/lef_pins.py`` from the LEF of the
 hand-off build. Bits of one bus on one side are one row, with the number of

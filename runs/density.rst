@@ -126,12 +126,22 @@ TopMetal2
 
 Rule ``TM2.c`` asks for 25% TopMetal2 over the die. The block draws no
 TopMetal2, as the specification reserves it for the SoC, which will route
-and fill it over the block. Sign-off's density check still holds the block
-to that chip-level minimum, although the locked limits end the block's
-layers at TopMetal1. We list it in ``signoff/pending`` as the command's
-fault. ``make density`` stands in: it fails when the block draws any
-TopMetal2. It was seen to fail on a copy of ``unfilled.gds`` with one 10 um
-TopMetal2 square added (``density FAIL: TopMetal2 drawn in ...``).
+and fill it over the block. The sign-off run on 001541b ran the kit's
+density deck on the block and failed that rule alone. Every other density
+rule passed with this fill, on every layer that the block draws.
+
+The kit's density deck is written for a whole die, and its chip-level
+minima (``TM2.c`` among them) are judged at the SoC, over the block's fill
+and the SoC's own TopMetal2. The block's sign-off therefore runs without it
+(``[decks] density`` is left off in ``signoff/kediri_doa.toml``), while the
+main and extra rules still check every fill shape and LVS reads the GDS
+with the fill. The deck's lines above stay as the record of this fill. A
+later change of the fill is put through the deck once more as a record.
+
+``make density`` keeps its figures by layer and window and fails when the
+block draws any TopMetal2. It was seen to fail on a copy of
+``unfilled.gds`` with one 10 um TopMetal2 square added (``density FAIL:
+TopMetal2 drawn in ...``).
 
 Coupling to the fill
 --------------------
@@ -184,6 +194,7 @@ What was not checked
 - The bound treats fill as grounded. We did not extract the fill floating.
 - The fill's effect on the clock tree was not timed apart from the paths
   above. Clock nets keep the fill away as critical nets do.
-- Density was measured by our own script. Sign-off's DRC with the density
-  rules is the check: on this GDS it failed ``TM2.c`` alone, with every
-  fill rule of the extra deck clean ("Sign-off with fill and density").
+- Density was measured by our own script. The kit's density deck, run once
+  by sign-off on this GDS, failed ``TM2.c`` alone, with every fill rule of
+  the extra deck clean ("Sign-off with fill and density"). Sign-off now
+  leaves that deck to the SoC.

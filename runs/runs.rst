@@ -101,3 +101,13 @@ the synthesized count.
      - 1,687,981
      - 43,419
      - ``release.rst``
+   * - sign-off as a block, density deck off (c2ffc69)
+     - sign-off (PASS)
+     - +0.507 (sign-off)
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,687,981
+     - 43,419
+     - ``signoff.rst``
