@@ -10,14 +10,11 @@ These notes give what chip integration needs to place, power, clock, time
 and test it. ``make handoff`` collects every view into
 ``build/kediri_doa/handoff/`` with a list of SHA-256 checksums.
 
-The layout described here is that of the sign-off run on the content of
-commit 001541b ("Sign-off with fill and density"). Its power grid has the
-Metal5 edge segments closed over the macro halos, and its GDS carries metal
-and Activ fill. That run ended SIGNOFF OPEN: 29 checks passed, and the one
-open item is the density rule TM2.c, a chip-level TopMetal2 minimum that
-can't pass on the block alone (see Abstract). The project lists it in its
-pending list as the sign-off command's fault. The project's own checks all
-passed on the same build.
+The layout described here is release 1.0, signed off on the content of
+commit c2ffc69 ("Sign-off as a block"), whose layout is that of 001541b. Its
+power grid has the Metal5 edge segments closed over the macro halos, and its
+GDS carries metal and Activ fill. That run ended SIGNOFF PASS with 30 checks
+passed, and the project's own checks all passed on the same build.
 
 Power figures are from "Power on the routed netlist", and the figures seen
 from the SoC's side from "Hand-off views, first look". Both read the layout

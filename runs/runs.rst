@@ -111,3 +111,13 @@ the synthesized count.
      - 1,687,981
      - 43,419
      - ``signoff.rst``
+   * - release bars on the same build (release 1.0)
+     - release (PASS)
+     - +0.507 (sign-off)
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,687,981
+     - 43,419
+     - ``release.rst``
