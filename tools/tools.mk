@@ -15,12 +15,14 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 synthesize = THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(DESIGN) $(3) > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
-# The routed repair runs the router's own command from this hook.
+# The routed repair and the wiring check run the router's own commands from
+# these hooks.
 ROUTED_REPAIR := tools/routed_repair.tcl
+WIRING_CHECK := tools/check_wiring.tcl
 
 # $(call layout,SCRIPT,LOG,NETLIST) runs one stage of the flow or a check on a
 # saved stage; the stage scripts read BUILD, NETLIST and SDC.
-layout = BUILD=$(LAYOUT_DIR) NETLIST=$(3) SDC=$(FLOW_SDC) THREADS=$(THREADS) ROUTED_REPAIR=$(ROUTED_REPAIR) \
+layout = BUILD=$(LAYOUT_DIR) NETLIST=$(3) SDC=$(FLOW_SDC) THREADS=$(THREADS) ROUTED_REPAIR=$(ROUTED_REPAIR) WIRING_CHECK=$(WIRING_CHECK) \
 	$(LAYOUT) -exit $(1) > $(2) 2>&1 || { grep -E 'Error|ERROR' $(2) | tail -20; exit 1; }
 
 # $(call equivalence,WORK_DIR,SYNTH_NETLIST,NETLIST,SOURCES)
