@@ -54,7 +54,7 @@ $(LAYOUT_DIR)/global_route.sha: $(LAYOUT_DIR)/cts.odb flow/global_route.tcl $(FL
 	$(refresh_hash)
 $(LAYOUT_DIR)/detail_route.sha: $(LAYOUT_DIR)/global_route.odb flow/detail_route.tcl $(ROUTED_REPAIR) $(FLOW_COMMON) FORCE
 	$(refresh_hash)
-$(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/detail_route.odb flow/final.tcl $(FLOW_COMMON) FORCE
+$(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/detail_route.odb flow/final.tcl $(WIRING_CHECK) $(FLOW_COMMON) FORCE
 	$(refresh_hash)
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha

@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 
 # CHECKS
 check_placement
-set wiring_faults [check_wiring]
+source $::env(WIRING_CHECK)
 detailed_route -check_only -output_drc $build/final.drc.rpt
 check_antennas -report_file $build/final.antenna.rpt
 if {$wiring_faults} { error "$wiring_faults wiring faults" }
