@@ -18,6 +18,8 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place detail cts route final gds views pictures signoff early check-floorplan check-floorplan-final clock-tree equivalence ci clean FORCE
 .PHONY: sram-enable power-ratios density clock-tree-final damage handoff handoff-open
+.PHONY: eco1-sources eco1-synth eco1-design eco1 eco1-gds eco1-views eco1-pictures eco1-checks
+.PHONY: handoff-eco1 handoff-open-eco1 signoff-eco1
 all: synth place equivalence detail cts check-floorplan clock-tree gds views pictures handoff
 
 # CONTENT HASHES
@@ -167,7 +169,7 @@ sram-enable:
 	window=$$(python3 scripts/bench_log.py window $(SRAM_ENABLE_DIR)/window.log quarter_start_ns quarter_end_ns) || exit 1; \
 	set -- $$window; \
 	$(call simulate,sram_enable_top,$(SRAM_ENABLE_SOURCES),+test=quarter +count_from_ns=$$1 +count_to_ns=$$2,$(SRAM_ENABLE_DIR)/count.log)
-	python3 scripts/sram_enable.py $(SRAM_ENABLE_DIR)/count.log
+	python3 scripts/sram_enable.py --key $(PENDING_KEY)_sram_enable $(SRAM_ENABLE_DIR)/count.log
 
 # POWER RATIOS
 # Each run gives its window on RTL, then runs on the netlist with activity
@@ -213,7 +215,7 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif scripts/power_report.tcl flow/settings.t
 	@mv $@.new $@
 
 power-ratios: $(POWER_DIR)/full_load.rpt $(POWER_DIR)/quarter.rpt $(POWER_DIR)/idle.rpt
-	python3 scripts/power_ratios.py $(POWER_STAGE) $^
+	python3 scripts/power_ratios.py --key $(PENDING_KEY)_power_ratios $(POWER_STAGE) $^
 
 # HAND-OFF
 # One folder of the views that chip integration takes, with their checksums.
@@ -252,22 +254,30 @@ handoff-open: handoff
 # From a clean checkout: the layout to GDS, its views and checks, then the
 # sign-off run, which proves the final netlist equal to the RTL itself.
 # The project's own checks come first, since each keeps its row in the
-# pending list that the sign-off run reads.
+# pending list that the sign-off run reads. Release 1.0 is signed off first
+# and ECO 1 on its database after it, whatever release 1.0 gave.
 signoff: gds views check-floorplan check-floorplan-final clock-tree $(LAYOUT_DIR)/final_clock_tree.log
 	$(MAKE) -k four-state scan-shift gating sram-enable power-ratios density; checks=$$?; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); verdict=$$?; \
-	test $$checks -eq 0 && test $$verdict -eq 0
+	$(call signoff_verdict,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),$(BUILD)/signoff.log); verdict=$$?; \
+	$(MAKE) signoff-eco1; eco=$$?; \
+	test $$checks -eq 0 && test $$verdict -eq 0 && test $$eco -eq 0
+
+# $(call signoff_verdict,CONFIG,FLAGS,LOG) passes on SIGNOFF PASS alone. An
+# open or partial run exits 0 as well, so the verdict line is read.
+signoff_verdict = signoff run $(1) $(2) 2>&1 | tee $(3); tail -n 1 $(3) | grep -q '^SIGNOFF PASS'
 
 # CI
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco1-design
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(ECO1_DIR)/signoff_ci
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO1_DIR)
 
 # PROJECT CHECKS
 # Each check prints one verdict line, keeps its own row in the pending list
@@ -275,6 +285,7 @@ clean:
 .PHONY: four-state scan-shift gating
 CHECKS_DIR ?= $(BUILD)/checks
 PENDING ?= signoff/pending
+PENDING_KEY ?= $(DESIGN)
 CHECK_SECONDS ?= 600
 STDCELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SCAN_NETLIST ?= $(if $(wildcard $(LAYOUT_DIR)/final.v),$(LAYOUT_DIR)/final.v,$(LAYOUT_DIR)/scan_stitch.v)
@@ -285,7 +296,7 @@ GATING_NETLISTS ?= $(SYNTH_DIR)/$(DESIGN).v $(SCAN_NETLIST)
 GATED_MIN_PCT := 92
 
 # $(call record_check,NAME,LOGS) after the check's commands, with status set
-record_check = python3 scripts/record_check.py --pending $(PENDING) --key $(DESIGN)_$(subst -,_,$(1)) \
+record_check = python3 scripts/record_check.py --pending $(PENDING) --key $(PENDING_KEY)_$(subst -,_,$(1)) \
 	--check $(1) --status $$status $(2)
 
 four-state:
@@ -389,3 +400,104 @@ $(CORRELATION_DIR)/ir.rpt: $(LAYOUT_DIR)/final.odb scripts/correlation_ir.tcl fl
 correlation: $(foreach corner,slow fast,$(foreach cells,kit platform,$(CORRELATION_DIR)/timing_$(corner)_$(cells).rpt)) \
 	$(CORRELATION_DIR)/ir.rpt
 	@cat $^
+
+# ECO 1
+# The change is made on release 1.0's routed database, whose RTL, testbench
+# and flow stay as they are. The patches in eco/ are applied to copies in the
+# ECO's folder, and the ECO's own make runs the main rules for the GDS, views
+# and checks on that folder.
+ECO1_DIR ?= build/$(DESIGN)_eco1
+RELEASE_BUILD ?= $(BUILD)
+RELEASE_LAYOUT := $(RELEASE_BUILD)/layout
+RELEASE_NETLIST := $(RELEASE_BUILD)/synth/$(DESIGN).v
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.v)))
+ECO1_BENCH := $(ECO1_SRC)/tb/$(DESIGN)_tb.sv
+ECO1_BENCH_RUNS ?= eco/eco1_bench_runs.txt
+ECO1_NETLIST := $(ECO1_DIR)/synth/$(DESIGN).v
+ECO1_LAYOUT := $(ECO1_DIR)/layout
+ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
+ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+# PATCHED SOURCES
+# Each folder is patched in a copy beside the last one, which it replaces
+# only when every hunk has applied without fuzz.
+patched_copy = rm -rf $(ECO1_SRC)/$(1).new && mkdir -p $(ECO1_SRC)/$(1).new && cp -r $(1) $(ECO1_SRC)/$(1).new/ \
+	&& patch -d $(ECO1_SRC)/$(1).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(2) \
+	&& rm -rf $(ECO1_SRC)/$(1) && mv $(ECO1_SRC)/$(1).new/$(1) $(ECO1_SRC)/$(1) && rmdir $(ECO1_SRC)/$(1).new
+
+$(ECO1_RTL) &: $(sort $(wildcard rtl/*.v)) eco/eco1_rtl.patch
+	$(call patched_copy,rtl,eco/eco1_rtl.patch)
+$(ECO1_BENCH) &: $(wildcard tb/*) eco/eco1_tb.patch
+	$(call patched_copy,tb,eco/eco1_tb.patch)
+eco1-sources: $(ECO1_RTL) $(ECO1_BENCH)
+
+# The design file names the patched copies and adds the ECO's bench runs.
+$(ECO1_DIR)/design.json: design.json $(ECO1_RTL) $(ECO1_BENCH) $(ECO1_BENCH_RUNS) scripts/patched_design.py
+	python3 scripts/patched_design.py --design design.json --sources $(ECO1_SRC) --runs $(ECO1_BENCH_RUNS) --out $@
+eco1-design: $(ECO1_DIR)/design.json
+
+# PATCHED SYNTHESIS
+# In the ECO's own make the main synthesis rules name these same files.
+ifneq ($(BUILD),$(ECO1_DIR))
+$(ECO1_DIR)/synth/inputs.sha: $(ECO1_RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(refresh_hash)
+$(ECO1_NETLIST): $(ECO1_DIR)/synth/inputs.sha
+	$(call synthesize,$(@D),$(FLOW_SDC),$(ECO1_RTL))
+endif
+eco1-synth: $(ECO1_NETLIST)
+
+# Synthesis of the patched RTL maps the lanes' second products anew, though
+# the patch does not touch them. Cones that the prover cannot show equal keep
+# their release 1.0 logic and are listed in the file. The ECO's synthesis
+# netlist is release 1.0's with the change list made in it, which is what the
+# layout ECO applies, so sign-off's equiv compares like with like, and its
+# rtl check judges the ECO's netlist against the patched RTL.
+$(ECO1_DIR)/cones.json: $(RELEASE_NETLIST) $(ECO1_NETLIST) scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(RELEASE_NETLIST) --new $(ECO1_NETLIST) $(addprefix --liberty ,$(SLOW_LIBS)) \
+		--keep-unproven --output $@
+$(ECO1_DIR)/eco_synth.v: $(RELEASE_NETLIST) $(ECO1_NETLIST) $(ECO1_DIR)/cones.json scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(RELEASE_NETLIST) --new $(ECO1_NETLIST) $(addprefix --liberty ,$(SLOW_LIBS)) \
+		--cones $(ECO1_DIR)/cones.json --eco-netlist $@
+
+# ECO LAYOUT
+# The ECO reads release 1.0's final database, so a clean checkout builds
+# release 1.0 first. Its own final database has a rule of its own, which
+# keeps the ECO's make from reaching it through the main flow's stages.
+$(ECO1_LAYOUT)/eco.sha: $(RELEASE_LAYOUT)/final.odb $(ECO1_NETLIST) $(ECO1_DIR)/cones.json flow/eco.tcl \
+		$(ROUTED_REPAIR) $(WIRING_CHECK) $(FLOW_COMMON) FORCE
+	$(refresh_hash)
+$(ECO1_LAYOUT)/final.odb: private LAYOUT_DIR := $(ECO1_LAYOUT)
+$(ECO1_LAYOUT)/final.odb: $(ECO1_LAYOUT)/eco.sha
+	START=$(RELEASE_LAYOUT) CONES=$(ECO1_DIR)/cones.json $(call layout,flow/eco.tcl,$(ECO1_LAYOUT)/eco.log,$(ECO1_NETLIST))
+$(addprefix $(ECO1_LAYOUT)/,final.def final.v final.sdc scan_chains.txt): $(ECO1_LAYOUT)/final.odb
+eco1: $(ECO1_LAYOUT)/final.odb
+
+# GDS, VIEWS AND CHECKS
+# A second make runs the main rules on the ECO's folder and sources, and its
+# checks keep rows of their own in the pending list. The ECO has no placed or
+# clock-tree stage, so only the final layout checks and the routed picture
+# apply to it.
+ECO1_SETTINGS = BUILD=$(ECO1_DIR) RTL="$(ECO1_RTL)" BENCH=$(ECO1_BENCH) SIGNOFF_CONFIG=$(ECO1_CONFIG) \
+	PENDING_KEY=$(DESIGN)_eco1 RELEASE_BUILD=$(RELEASE_BUILD) ECO1_DIR=$(ECO1_DIR)
+ECO1_CHECKS := check-floorplan-final clock-tree-final four-state scan-shift gating sram-enable power-ratios density
+
+eco1-gds: eco1
+	$(MAKE) $(ECO1_SETTINGS) gds
+eco1-views: eco1
+	$(MAKE) $(ECO1_SETTINGS) views
+eco1-pictures: eco1
+	$(MAKE) $(ECO1_SETTINGS) $(ECO1_DIR)/routed.png
+eco1-checks: $(call check_inputs,eco1-gds)
+	$(MAKE) $(ECO1_SETTINGS) -k $(ECO1_CHECKS)
+
+# HAND-OFF AND SIGN-OFF
+handoff-eco1: eco1
+	$(MAKE) $(ECO1_SETTINGS) handoff
+handoff-open-eco1: eco1
+	$(MAKE) $(ECO1_SETTINGS) handoff-open
+
+signoff-eco1: eco1-gds eco1-views $(ECO1_DIR)/design.json $(ECO1_DIR)/eco_synth.v
+	$(MAKE) $(ECO1_SETTINGS) -k $(ECO1_CHECKS); checks=$$?; \
+	$(call signoff_verdict,$(ECO1_CONFIG),$(ECO1_SIGNOFF_FLAGS),$(ECO1_DIR)/signoff.log); verdict=$$?; \
+	test $$checks -eq 0 && test $$verdict -eq 0

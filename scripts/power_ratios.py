@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import pathlib
 import re
 import sys
@@ -37,10 +38,13 @@ def cell_power(path):
     return cells
 
 
-if len(sys.argv) != 5:
-    fail("usage: power_ratios.py STAGE FULL_LOAD_REPORT QUARTER_REPORT IDLE_REPORT")
-stage = sys.argv[1]
-power = {name: cell_power(path) for name, path in zip(("full_load", "quarter", "idle"), sys.argv[2:])}
+parser = argparse.ArgumentParser()
+parser.add_argument("--key", default=KEY, help="the row of this check in the pending list")
+parser.add_argument("stage")
+parser.add_argument("reports", nargs=3, metavar="REPORT", help="full load, quarter rate and idle")
+arguments = parser.parse_args()
+stage = arguments.stage
+power = {name: cell_power(path) for name, path in zip(("full_load", "quarter", "idle"), arguments.reports)}
 
 # JUDGEMENT
 note = "" if stage == "final" else f", estimate on the {stage} netlist (no routed netlist yet)"
@@ -57,9 +61,9 @@ for name, limit in LIMITS.items():
         misses.append(figures[-1])
 
 if misses:
-    pending.update(KEY, "; ".join(misses) + note)
+    pending.update(arguments.key, "; ".join(misses) + note)
     print(f"power-ratios FAIL: {'; '.join(figures)}")
     sys.exit(1)
 
-pending.update(KEY, None)
+pending.update(arguments.key, None)
 print(f"power-ratios PASS: {'; '.join(figures)}")

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import sys
 
@@ -17,11 +18,13 @@ def fail(message):
     sys.exit(1)
 
 
-if len(sys.argv) != 2:
-    fail("usage: sram_enable.py COUNT_LOG")
+parser = argparse.ArgumentParser()
+parser.add_argument("--key", default=KEY, help="the row of this check in the pending list")
+parser.add_argument("log", help="the counting run's log")
+arguments = parser.parse_args()
 
 try:
-    with open(sys.argv[1]) as log:
+    with open(arguments.log) as log:
         lines = log.read().splitlines()
 except OSError as error:
     fail(str(error))
@@ -44,11 +47,11 @@ for line in lines:
     counts[match.group(1)] = (int(match.group(2)), int(match.group(3)))
 
 if "BENCH PASS" not in lines:
-    fail(f"{sys.argv[1]} has no BENCH PASS")
+    fail(f"{arguments.log} has no BENCH PASS")
 if window is None:
-    fail(f"{sys.argv[1]} has no SRAM window line")
+    fail(f"{arguments.log} has no SRAM window line")
 if len(counts) != MACROS:
-    fail(f"{sys.argv[1]} gives {len(counts)} of {MACROS} macros")
+    fail(f"{arguments.log} gives {len(counts)} of {MACROS} macros")
 if int(window[2]) == 0:
     fail("the window holds no clock cycle")
 
@@ -68,10 +71,10 @@ enabled, busy = counts[worst]
 summary = f"highest {worst} with {enabled} enabled against {busy} busy cycles"
 
 if misses:
-    pending.update(KEY, f"{len(misses)} of {MACROS} macros enabled beyond busy x {MARGIN} "
-                        f"in the quarter-rate run, {summary}")
+    pending.update(arguments.key, f"{len(misses)} of {MACROS} macros enabled beyond busy x {MARGIN} "
+                                  f"in the quarter-rate run, {summary}")
     print(f"sram-enable FAIL: {len(misses)} of {MACROS} macros enabled beyond busy x {MARGIN}, {summary}")
     sys.exit(1)
 
-pending.update(KEY, None)
+pending.update(arguments.key, None)
 print(f"sram-enable PASS: every macro within busy x {MARGIN}, {summary}")
