@@ -539,6 +539,31 @@ foreach item $new_registers {
     dict set chains $best [concat $members [lmap flop $unit { $flop getName }]]
 }
 
+# REGISTER NAMES
+# A kept register whose reset value the patch changed (ack_err_q) now stores
+# its complement, and synthesis names it by its new reset value. It takes
+# that name, in the chain listing too.
+foreach endpoint [dict get $cones endpoints] {
+    if {[dict get $endpoint kind] ne "register" || ![dict exists $endpoint old_instance]} continue
+    set old_name [dict get $endpoint old_instance]
+    set new_name [dict get $endpoint instance]
+    if {$old_name eq "null" || $old_name eq $new_name} continue
+    set inst [find_inst $old_name]
+    if {$inst eq "NULL"} continue
+    set from [$inst getName]
+    if {![$inst rename [db_name $new_name]]} { error "$from can't be renamed $new_name" }
+    set to [$inst getName]
+    dict for {chain members} $chains {
+        set index [lsearch -exact $members $from]
+        if {$index >= 0} { dict set chains $chain [lreplace $members $index $index $to] }
+    }
+    if {[dict exists $chain_clock $from]} {
+        dict set chain_clock $to [dict get $chain_clock $from]
+        dict unset chain_clock $from
+    }
+    puts "eco: $from renamed $to"
+}
+
 # CLOCKS
 # Each new flop takes the leaf clock net of the nearest flop that has the
 # same clock source in the changed netlist, among the leaves that still
