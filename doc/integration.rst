@@ -759,3 +759,30 @@ These figures are estimates:
   scales in proportion to load and that every pad gets a tap of its own.
 - The clock-tree table comes from the project's check of the routed tree,
   not from sign-off, whose clock check reads the slow corner alone.
+
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 is release 1.0 with ECO 1, a change of the register path's
+reset handling made on release 1.0's routed database ("ECO 1, register
+path across resets"). Nothing changes at the pins or in the abstract. The
+LEF of the ECO's hand-off build equals release 1.0's in its outline, its
+226 pins and its obstructions. The timing views differ only in the pin
+capacitance of 35 APB and BIST pins, by at most 0.5 fF, because the nets
+behind them were routed again.
+
+Software sees three changes, which the interface description gives
+("Where requests meet"):
+
+- After power-on and after every core reset, the register path relinks
+  before it serves an access. An access that meets the relink ends with
+  PSLVERR and has no effect, and one set up after it waits with PREADY low.
+  The start-up sequence therefore reads CAPABILITY until it answers OKAY.
+- After an APB reset alone, the first access waits with PREADY low until
+  the register file has answered a flush, and is then served.
+- A response that a core reset cuts short ends with PSLVERR. In release
+  1.0 a read could end OKAY with 0.
+
+These hold at any pclk up to 50 MHz. The APB timing budgets, clocks,
+supply, test and BIST are as for release 1.0. ``make handoff-eco1``
+collects the ECO's views into ``build/kediri_doa_eco1/handoff/``.
