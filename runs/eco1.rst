@@ -390,6 +390,159 @@ The eleven runs of release 1.0 pass on the patched RTL with the patched
 testbench, which also builds in Verilator. The frozen RTL's failures stay
 in the record. They are the reason for the ECO.
 
+The ECO on the routed database
+------------------------------
+
+``make eco1`` works on release 1.0's routed database, which make builds
+from the frozen files. The patched RTL is synthesized by the same script.
+``scripts/eco_cones.py`` compares the two synthesized netlists endpoint by
+endpoint (register inputs, clock-gate enables, outputs) as functions of the
+named registers, ports and macro pins. Synthesis of the patched RTL maps the
+lanes' second products anew although the patch does not touch them, so
+cones that differ in form are proved equal with ABC, and the 156 that could
+not be proved (all ``gen_lane[*].u_lane.prod_2``) keep their release 1.0
+logic. 180 endpoints changed and 28 are new, all in the bridge and the
+register file. ``flow/eco.tcl`` then removes the 7 old registers and the
+old cones as far as they drive nothing else, creates the new cones and the
+14 new flops as scan flops, places them with every old cell fixed, appends
+them to the ends of the scan chains of their clocks (chain 3 for clk, chain
+7 for pclk), hooks their clocks to the leaf nets of their nearest peers,
+repairs the new logic with the old cells and nets held, routes the changed
+nets incrementally, and writes what the main flow's final stage writes. Fill
+and the GDS follow as in the main flow. The ECO stage takes about 20
+seconds, and the cone comparison about 5 minutes.
+
+The kept register ``u_regs.ack_err_q`` now resets to 1. Synthesis stores it
+inverted and names it ``ack_err_q$_DFFE_PP1P_``, so the ECO renames the
+kept flop to that name. Before that was done, the project's gating check
+failed on the early ECO run because the flop had left its gate under its
+old name.
+
+.. list-table:: The ECO against release 1.0's database (``eco.rpt`` and sign-off ``frozen``)
+   :header-rows: 1
+
+   * - Figure
+     - Predicted by the patched synthesis
+     - Goal
+     - ECO
+   * - Cells added
+     - 679 (665 cone cells, 14 flops)
+     - at most 747
+     - 730 (668 cone cells, 14 flops, 48 repair)
+   * - Cells removed
+     - 634 (7 flops)
+     - at most 697
+     - 662 (7 flops)
+   * - Cells resized
+     - 0
+     - 0
+     - 0
+   * - Cells moved
+     - 0
+     - 0
+     - 0
+   * - Nets rerouted
+     - 1,854
+     - at most 1,854
+     - 2,132 (missed)
+
+The goals were set from the prediction after trial runs of the stage on a
+draft of the patch, and before the run recorded here. The cell counts have
+10% over the prediction for the buffers that repair adds to the new nets
+and that the old cones carried, which synthesis does not see. The net count
+was given no such allowance and is missed by 15%. Sign-off counts a net as
+rerouted when it was removed, added or routed differently. Of the 2,132,
+661 belonged to removed cells and 729 to added cells, 559 had their pins
+changed, and 183 kept their pins and were moved by the router to make room.
+The stage with the new flops inside the chains, at the chain ends and
+without its routed repair gave 2,153 to 2,154 nets, and the final stage
+2,132. The item stays open in ``signoff/pending``. Counting fewer nets
+needs an ECO that keeps the parts of the old cones that the new ones
+repeat, which the stage does not do yet.
+
+Sign-off, before and after (slow corner for setup, fast for hold; sign-off
+runs of the same clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO 1
+   * - Setup slack
+     - +0.507 ns
+     - +0.177 ns
+   * - Hold slack
+     - +0.090 ns
+     - +0.090 ns
+   * - Static IR drop
+     - 0.55% (6.56 mV)
+     - 0.55% (6.62 mV)
+   * - Power, full-load window
+     - 57.2 mW
+     - 57.3 mW
+   * - Placed cells
+     - 53,940
+     - 54,008
+   * - Clock insertion, slow, typ, fast
+     - 2.37, 1.49, 1.00 ns
+     - 2.37, 1.49, 1.00 ns
+   * - Clock skew, slow, typ, fast
+     - 0.287, 0.192, 0.143 ns
+     - 0.275, 0.186, 0.139 ns
+   * - Scan chains
+     - 1038 1040 1039 1039 1040 1040 1039 88
+     - 1038 1040 1039 1046 1040 1036 1039 92
+   * - Router violations, DRC markers
+     - 0, 0
+     - 0, 0
+
+The worst setup path after the ECO is a new cone of the register file
+(``u_regs.phase[1]`` to ``u_regs.ack_rdata_q[12]``, 12 cells), whose cells
+the patched synthesis sized for area. The flow's extraction reads it at
++0.141 ns and sign-off at +0.177 ns. The cross-domain path from the bridge's
+held address into ``u_regs.ack_rdata_q`` keeps 0.41 ns against its 7 ns
+bound, against 1.65 ns before.
+
+Sign-off ran on a fresh clone of d29bdd7, updated to b921755 before its ECO
+part, with ``make signoff SIGNOFF_FLAGS=--record``, in 109 minutes for both
+levels. Release 1.0 passed again with every figure as before. ECO 1:
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 167 s
+    PASS  frozen       7 of 7 items passed, 296 s
+    PASS  rtl          7 of 7 items passed, 676 s
+    PASS  drc          3 of 3 items passed, 2013 s
+    OPEN  goals        8 of 9 items passed, 0 s
+            fail nets_rerouted: 2132 (at most 1854) [open: ...]
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN kediri_doa_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+The project's checks on the ECO's layout, in the same run:
+
+.. code-block:: text
+
+    four-state PASS: control outputs known in all 554 samples, through reset and 400 clk cycles after
+    scan-shift PASS: 8 chains (7370 flops) pass 2125 bits unchanged at 50.0 ns, measured lengths 1038 1040 1039 1046 1040 1036 1039 92
+    gating PASS: 97.52% (7187/7370) in build/kediri_doa_eco1/synth/kediri_doa.v; 97.52% (7187/7370) in build/kediri_doa_eco1/layout/final.v
+    sram-enable PASS: every macro within busy x 1.02, highest u_factor_ram0 with 6544 enabled against 7590 busy cycles
+    power-ratios PASS: idle 10.0% of full load (limit 15%); quarter 32.8% of full load (limit 40%)
+    density: TopMetal2 0.00% on the unfilled and the filled GDS
+    floorplan check: passed
+    clock tree: passed at every corner
+
+``equiv`` compares the ECO's routed netlist with the ECO's synthesis
+netlist, which is release 1.0's with the change list made in it
+(``eco_synth.v``). Against the patched RTL's own synthesis it ended
+undecided on 168 registers of the lanes' second products, the logic that
+the patched synthesis maps anew and the ECO keeps. ``rtl`` proves the ECO's
+netlist against the patched RTL, with 482 compare points of the lane
+products resting on random cycles as in release 1.0. ``make
+handoff-open-eco1`` placed the ECO's views in an empty top with no
+negative interface slack at slow or fast, and found the GDS outline and all
+226 pins in agreement with the LEF.
+
 Existing runs and Verilator
 ---------------------------
 

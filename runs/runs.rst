@@ -121,3 +121,13 @@ the synthesized count.
      - 1,687,981
      - 43,419
      - ``release.rst``
+   * - ECO 1 on release 1.0's database (b921755)
+     - sign-off (OPEN on ``nets_rerouted``)
+     - +0.177 (sign-off)
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,688,882
+     - 43,452
+     - ``eco1.rst``, ``signoff.rst``

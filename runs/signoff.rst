@@ -1,6 +1,30 @@
 Sign-off
 ========
 
+Release 1.0 and ECO 1 from one checkout
+---------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` now signs off both levels: release
+1.0 first, then ECO 1 on release 1.0's routed database. We ran it on a
+fresh clone of d29bdd7 with an empty HOME, and updated the clone to b921755
+before its ECO part began, so that the ECO took the renamed ``ack_err_q``
+flop ("ECO 1, register path across resets"). Release 1.0's inputs are the
+same in both commits. The run took 109 minutes.
+
+.. code-block:: text
+
+    SIGNOFF PASS kediri_doa: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF OPEN kediri_doa_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+Release 1.0 gave every figure as in the run on c2ffc69, and
+``runs/signoff.csv`` kept its rows. ECO 1 passed every check but one of its
+own goals: 2,132 nets rerouted against the 1,854 that the patched synthesis
+predicts. Setup slack is +0.177 ns and hold +0.090 ns, the drop 0.55%
+(6.62 mV), power 57.3 mW, with 54,008 placed cells and no DRC marker or
+router violation. ``runs/signoff.csv`` now holds the ECO's figures too.
+Every project check passed on both layouts. The make target exits nonzero,
+because it asks SIGNOFF PASS of both.
+
 Sign-off as a block
 -------------------
 
