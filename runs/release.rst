@@ -1,8 +1,34 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0, signed off
------------------------
+Release 1.1, release 1.0 plus ECO 1
+-----------------------------------
+
+After the two-level ``make signoff SIGNOFF_FLAGS=--record`` ("Release 1.0
+and ECO 1 from one checkout"), we ran ``signoff run
+signoff/kediri_doa_eco1.toml --release --out`` on the same build, in 19
+minutes.
+
+.. code-block:: text
+
+    PASS  frozen       7 of 7 items passed, 348 s
+    PASS  rtl          7 of 7 items passed, 812 s
+    PASS  drc          3 of 3 items passed, 1151 s
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail nets_rerouted: 2132 (at most 1854) [open: ...]
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF FAIL kediri_doa_eco1 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+Release 1.1 is release 1.0 plus ECO 1 at the content of commit b921755. It
+is not signed off. Every check passed, the recorded figures held within 2%,
+and only the ECO's own goal on nets rerouted failed, which a release does
+not accept while it is open ("ECO 1, register path across resets").
+
+Release 1.0
+-----------
+
+Signed off
+~~~~~~~~~~
 
 After ``make signoff SIGNOFF_FLAGS=--record`` on the fresh clone of commit
 c2ffc69 ("Sign-off as a block"), we ran ``signoff run
@@ -42,7 +68,7 @@ The run on 001541b below is kept as the record of the deck's verdict on this
 fill.
 
 Release run with the density deck
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After ``make signoff SIGNOFF_FLAGS=--record`` on the fresh clone of commit
 001541b ("Sign-off with fill and density"), we ran ``signoff run

@@ -131,3 +131,13 @@ the synthesized count.
      - 1,688,882
      - 43,452
      - ``eco1.rst``, ``signoff.rst``
+   * - release bars on the ECO's build (release 1.1)
+     - release (FAIL on ``nets_rerouted``)
+     - +0.177 (sign-off)
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,688,882
+     - 43,452
+     - ``release.rst``

@@ -56,6 +56,33 @@ passed, the release-only planted fault and the 2% hold on the recorded
 figures included (`runs/release.rst`). The hand-off views, the integration
 notes and the power reports below belong to it.
 
+## Release 1.1: release 1.0 plus ECO 1
+
+ECO 1 makes the register path's reset handling hold by construction at any
+pclk up to 50 MHz. Release 1.0 relied on two counters, and at pclk 5 MHz a
+write set up next to a 10 ns core reset landed after it (`runs/eco1.rst`).
+The frozen RTL, testbench and flow are unchanged: the RTL and testbench
+changes are patches in `eco/`, applied to copies in the build folder, and
+`flow/eco.tcl` makes the change on release 1.0's routed database. The ECO
+has its own sign-off configuration, `signoff/kediri_doa_eco1.toml`, with the
+same locked limits, a frozen table against release 1.0's database and its
+own goals on the cells and nets that it changes.
+
+Release 1.1 is release 1.0 plus ECO 1 at the content of commit b921755. It
+is not signed off. In `make signoff` on a fresh clone, release 1.0 passed
+again and ECO 1 ended SIGNOFF OPEN: 29 checks and every project check
+passed, and one of the ECO's own goals was missed, 2,132 nets rerouted
+against the 1,854 that the patched synthesis predicts. `signoff run
+--release` on the ECO therefore ended SIGNOFF FAIL on that goal, with 30
+checks passed (`runs/eco1.rst`, `runs/release.rst`). The ECO added 730
+cells and removed 662, moved or resized none, and left setup slack at
++0.177 ns, hold at +0.090 ns and the drop at 0.55%.
+
+Nothing changes at the pins or in the abstract. Software sees the relink
+after a core reset and at power-on, the flush after an APB reset, and
+PSLVERR for a response that a core reset cuts short (`doc/interface.rst`,
+`doc/integration.rst`).
+
 ## Hand-off
 
 `make handoff` collects the hand-off views into `build/kediri_doa/handoff/`
@@ -63,7 +90,8 @@ with their SHA-256 checksums: the routed database and DEF, the GDS with
 fill, the netlist, SPEF and Liberty for the slow, typical and fast corners,
 the LEF abstract, the SDC of each mode and the full-load, quarter-rate and
 idle power reports. `make handoff-open` opens them once as the SoC would
-(`runs/handoff.rst`). `doc/integration.rst` gives chip integration what it
+(`runs/handoff.rst`). `make handoff-eco1` and `make handoff-open-eco1` do
+the same for release 1.1 in `build/kediri_doa_eco1/handoff/`. `doc/integration.rst` gives chip integration what it
 needs to place, power, clock, time and test the block, and
 `doc/interface.rst` the ports and registers.
 
@@ -119,14 +147,27 @@ Open, or not checked:
 - The D-saturated flag is set in most strong scenes (y clips at about 20 dB
   of per-element SNR). The specification says so, and the flag marks bins
   far from any peak.
-- The register path's reset windows hold at the specified clock ratio. They
-  are timing arguments, not proofs by construction. At pclk 5 MHz a write
-  set up next to a 10 ns core reset lands after it, and at 50 MHz a read cut
-  short by a core reset can end OKAY with 0 (`runs/eco1.rst`).
+- In release 1.0 the register path's reset windows hold only at the
+  specified clock ratio. At pclk 5 MHz a write set up next to a 10 ns core
+  reset lands after it, and at 50 MHz a read cut short by a core reset can
+  end OKAY with 0. ECO 1 removes both in release 1.1 (`runs/eco1.rst`).
 - Four mutants survive, each judged to change nothing at the ports
   (`runs/mutants.rst`).
 - The SoC-side timing of the views was looked at once in an empty top with
   no wires (`runs/handoff.rst`), and power is at the typical corner only.
+- ECO 1 misses its own goal on nets rerouted: 2,132 against the 1,854 that
+  the patched synthesis predicts. The stage replaces whole cones and does
+  not yet keep the parts of the old ones that the new ones repeat
+  (`signoff/pending`, `runs/eco1.rst`).
+- ECO 1's `equiv` compares its routed netlist with the ECO's synthesis
+  netlist, release 1.0's with the change list made in it. Against the
+  patched RTL's full synthesis it was undecided on 168 registers of the
+  lanes' second products, which that synthesis maps anew and the ECO keeps.
+  The `rtl` check proves the ECO's netlist against the patched RTL, with 482
+  lane-product points on random cycles as in release 1.0.
+- After ECO 1 the worst setup path is a new cone of the register file
+  (+0.177 ns at sign-off), and the bridge-to-register-file crossing keeps
+  0.41 ns of its 7 ns bound, against 1.65 ns before.
 
 ## Use
 
@@ -135,12 +176,15 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs `make ci`: sign-off's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks, the flow through placement and scan stitching, the
+`mutants` checks, the `lock`, `design` and `bench` checks of ECO 1 on the
+patched copies, the flow through placement and scan stitching, the
 equivalence proof of that netlist against the RTL, `signoff run --early` on
 the placed DEF, and the floorplan and scan check. `make` rebuilds the layout,
 the GDS with fill, the views and the hand-off folder from the committed
 files into `build/`, and `make signoff` takes a clean checkout to GDS, runs
-the project's own checks and then the whole sign-off.
+the project's own checks and the whole sign-off on release 1.0, and then
+does the same for ECO 1 on release 1.0's database. It passes only when both
+end in SIGNOFF PASS.
 
 The project needs the installed sign-off command `signoff` (configuration in
 `signoff/kediri_doa.toml` and `signoff/faults.toml`, locked limits in
@@ -166,6 +210,7 @@ pictures`, `doc/ir_vdd.png` and `doc/ir_vss.png` by `make closure`, and
 | `flow/` | one layout script per stage |
 | `scripts/` | the project's own checks, fill, closure reports and the flow's utilities |
 | `tools/` | everything that names a tool of the flow |
-| `signoff/` | sign-off configuration, planted faults, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.0 and ECO 1, planted faults, locked limits and open items |
+| `eco/` | ECO 1's RTL and testbench patches and its added bench run |
 | `doc/` | specification, interface, integration notes, review table, layout and drop pictures |
 | `runs/` | run table and records |
