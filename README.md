@@ -62,7 +62,7 @@ ECO 1 makes the register path's reset handling hold by construction at any
 pclk up to 50 MHz. Release 1.0 relied on two counters, and at pclk 5 MHz a
 write set up next to a 10 ns core reset landed after it (`runs/eco1.rst`).
 The frozen RTL and testbench are unchanged, and make still builds release
-1.0's routed database byte for byte. The RTL and testbench changes are
+1.0's routed DEF byte for byte. The RTL and testbench changes are
 patches in `eco/`, applied to copies in the build folder, and `flow/eco.tcl`
 makes the change on release 1.0's routed database. The ECO
 has its own sign-off configuration, `signoff/kediri_doa_eco1.toml`, with the
