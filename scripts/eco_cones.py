@@ -722,6 +722,57 @@ def eco_name(prefix, name):
     return prefix + re.sub(r'[^A-Za-z0-9]+', '_', name).strip('_')
 
 
+# REUSE BY FUNCTION
+# Synthesis maps a part of a cone that the change repeats in another form
+# where its neighbourhood moved, so a net of a new cone also counts as
+# repeated where a net of the old cones of the changed endpoints computes the
+# same function. Both are simulated on random leaf values, and a pair whose
+# signatures agree is kept only where the prover shows it equal. Old nets
+# behind a removed register are left out, since that register goes.
+def cone_nets(netlist, canon, roots):
+    """Nets driven by combinational cells behind the roots, up to the leaves."""
+    found = set()
+    stack = [netlist.resolve(root) for root in roots if root]
+    while stack:
+        net = stack.pop()
+        if net in found or not net or canon.leaf(netlist, net) is not None:
+            continue
+        found.add(net)
+        instance, pin = netlist.drivers[net]
+        master, pins = netlist.instances[instance]
+        for input_pin in canon.function(master, pin).inputs:
+            stack.append(netlist.resolve(pins.get(input_pin, '')))
+    return found
+
+
+def reuse_by_function(old, new, canon, cells, prover, old_roots, new_roots, old_by_number, new_memo):
+    old_nets = sorted(cone_nets(old, canon, old_roots))
+    new_nets = sorted(net for net in cone_nets(new, canon, new_roots) if new_memo.get(net) not in old_by_number)
+    miter = Miter(canon)
+    old_nodes = miter.add(old, 'old', old_nets)
+    new_nodes = miter.add(new, 'new', new_nets)
+    gone = {name for name in set(registers(old, cells)) - set(registers(new, cells))}
+    by_signature = {}
+    for net, node in zip(old_nets, old_nodes):
+        signature = miter.signature[node]
+        if signature in (0, miter.mask) or signature in by_signature:
+            continue
+        if any(leaf[1] == 'register' and leaf[2] in gone for leaf in miter.leaves(node)):
+            continue
+        driver = old.drivers.get(net)
+        if driver is None or canon.function(old.instances[driver[0]][0], driver[1]).identity:
+            continue
+        by_signature[signature] = (net, node)
+    pairs = [(net, by_signature[miter.signature[node]]) for net, node in zip(new_nets, new_nodes)
+             if miter.signature[node] in by_signature]
+    if not pairs:
+        return {}
+    with tempfile.TemporaryDirectory() as folder:
+        verdicts = miter.prove([(miter.node(new, 'new', net), old_node) for net, (_, old_node) in pairs],
+                               folder, prover)
+    return {net: match[0] for index, (net, match) in enumerate(pairs) if verdicts.get(index) == 'equal'}
+
+
 # COMPARISON
 def compare(old, new, cells, prefix, prover, exhaustive_limit, keep_unproven):
     canon = Canon(cells)
@@ -797,6 +848,10 @@ def compare(old, new, cells, prefix, prover, exhaustive_limit, keep_unproven):
         if function.identity:
             continue
         old_by_number.setdefault(number, net)
+    old_by_function = reuse_by_function(old, new, canon, cells, prover,
+                                        [old_ends[key] for key, status in changed if key in old_ends],
+                                        [new_ends[key] for key, _ in changed if key in new_ends],
+                                        old_by_number, new_memo)
 
     nets = {}
     cells_out = {}
@@ -837,6 +892,8 @@ def compare(old, new, cells, prefix, prover, exhaustive_limit, keep_unproven):
                     number = new_memo[net]
                     if number in old_by_number and reuse_allowed:
                         nets[net]['reuse'] = old_by_number[number]
+                    elif net in old_by_function and reuse_allowed:
+                        nets[net]['reuse'] = old_by_function[net]
             entry = nets[net]
             if 'leaf' in entry:
                 leaves.add(net)
@@ -915,6 +972,10 @@ def compare(old, new, cells, prefix, prover, exhaustive_limit, keep_unproven):
         'prediction': prediction,
         'unproven': [{'kind': kind, 'name': name, 'pin': pin} for kind, name, pin in sorted(unproven)],
         'summary': {'endpoints_compared': len(new_numbers), 'differing_in_form': len(differing),
+                    'reused_by_form': sum(1 for entry in nets.values()
+                                          if 'reuse' in entry and entry['reuse'] not in old_by_function.values()),
+                    'reused_by_function': sum(1 for net, entry in nets.items()
+                                              if entry.get('reuse') == old_by_function.get(net, '')),
                     'simulated_equal': len(candidates), 'proven_equal': len(equal),
                     'settled_exhaustively': settled, 'unproven': len(unproven),
                     'changed': sum(1 for _, status in changed if status == 'changed'),
