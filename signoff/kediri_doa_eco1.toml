@@ -149,7 +149,10 @@ reason = "ECO 1 replaces the settle and arming counts of the APB bridge and the 
 # synthesis: 665 cone cells and 14 registers to add, 634 cells to remove and
 # 1,854 nets to reroute. The cell counts get 10% more for the buffers that
 # repair adds on the new nets and that the old cones carry, which synthesis
-# cannot see. No old cell may move or change size.
+# cannot see. No old cell may move or change size. The ceilings stay as set
+# before the ECO's first run, although the stage now keeps old nets that
+# compute parts of the new cones and predicts 433 cells to add, 424 to
+# remove and 1,316 nets.
 [[goal]]
 figure = "cells_added"
 max = 747
