@@ -33,7 +33,7 @@ kediri_doa_eco1,bench_latency_cycles,5510
 kediri_doa_eco1,bench_mbist_cycles,2572
 kediri_doa_eco1,bench_quarter_end_ns,785758
 kediri_doa_eco1,bench_quarter_start_ns,415875
-kediri_doa_eco1,cell_area_um2,962849
+kediri_doa_eco1,cell_area_um2,962844
 kediri_doa_eco1,core_area_um2,3.24874e+06
 kediri_doa_eco1,die_area_um2,3.42768e+06
 kediri_doa_eco1,excepted_endpoints,7514
@@ -42,8 +42,8 @@ kediri_doa_eco1,hold_slack_ns,0.090271
 kediri_doa_eco1,lane_detection_cycles,2384.25
 kediri_doa_eco1,max_delays_ns,7
 kediri_doa_eco1,period_ns,7.272
-kediri_doa_eco1,power_mw,57.2587
-kediri_doa_eco1,setup_slack_ns,0.177392
-kediri_doa_eco1,synth_cells,43452
+kediri_doa_eco1,power_mw,57.2323
+kediri_doa_eco1,setup_slack_ns,0.212354
+kediri_doa_eco1,synth_cells,43430
 kediri_doa_eco1,timed_endpoints,56818
-kediri_doa_eco1,wire_length_um,3.43904e+06
+kediri_doa_eco1,wire_length_um,3.40349e+06
