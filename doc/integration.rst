@@ -768,8 +768,8 @@ reset handling made on release 1.0's routed database ("ECO 1, register
 path across resets"). Nothing changes at the pins or in the abstract. The
 LEF of the ECO's hand-off build equals release 1.0's in its outline, its
 226 pins and its obstructions. The timing views differ only in the pin
-capacitance of 35 APB and BIST pins, by at most 0.5 fF, because the nets
-behind them were routed again.
+capacitance of 41 APB pins (33 or 34 at each corner), by at most 0.7 fF,
+because the nets behind them were routed again.
 
 Software sees three changes, which the interface description gives
 ("Where requests meet"):

@@ -402,15 +402,27 @@ lanes' second products anew although the patch does not touch them, so
 cones that differ in form are proved equal with ABC, and the 156 that could
 not be proved (all ``gen_lane[*].u_lane.prod_2``) keep their release 1.0
 logic. 180 endpoints changed and 28 are new, all in the bridge and the
-register file. ``flow/eco.tcl`` then removes the 7 old registers and the
-old cones as far as they drive nothing else, creates the new cones and the
-14 new flops as scan flops, places them with every old cell fixed, appends
-them to the ends of the scan chains of their clocks (chain 3 for clk, chain
-7 for pclk), hooks their clocks to the leaf nets of their nearest peers,
-repairs the new logic with the old cells and nets held, routes the changed
-nets incrementally, and writes what the main flow's final stage writes. Fill
-and the GDS follow as in the main flow. The ECO stage takes about 20
-seconds, and the cone comparison about 5 minutes.
+register file.
+
+Most of a changed cone repeats old logic. The read multiplexer into
+``u_regs.ack_rdata_q``, for example, changes only where ``armed`` enters
+it, since ``armed`` is now a flop and no longer a compare of the arming
+count. Synthesis maps the repeated part in another form, so the change list
+keeps an old net for a net of a new cone wherever the two compute the same
+function: 44 nets match in form, and 198 more match by function. A match by
+function is found by simulating both netlists on random leaf values and is
+kept only where ABC proves the pair equal. Old nets behind a removed
+register are not used.
+
+``flow/eco.tcl`` then removes the 7 old registers and the old cones as far
+as they drive nothing else, creates the new cones and the 14 new flops as
+scan flops, places them with every old cell fixed, appends them to the ends
+of the scan chains of their clocks (chain 3 for clk, chain 7 for pclk),
+hooks their clocks to the leaf nets of their nearest peers, repairs the new
+logic with the old cells and nets held, routes the changed nets
+incrementally, and writes what the main flow's final stage writes. Fill and
+the GDS follow as in the main flow. The ECO stage takes about 20 seconds,
+and the cone comparison about 6 minutes.
 
 The kept register ``u_regs.ack_err_q`` now resets to 1. Synthesis stores it
 inverted and names it ``ack_err_q$_DFFE_PP1P_``, so the ECO renames the
@@ -422,18 +434,22 @@ old name.
    :header-rows: 1
 
    * - Figure
-     - Predicted by the patched synthesis
      - Goal
+     - Prediction
      - ECO
+     - First stage (b921755)
    * - Cells added
-     - 679 (665 cone cells, 14 flops)
      - at most 747
-     - 730 (668 cone cells, 14 flops, 48 repair)
+     - 447 (433 cone cells, 14 flops)
+     - 511 (436 cone cells, 14 flops, 61 repair)
+     - 730
    * - Cells removed
-     - 634 (7 flops)
      - at most 697
-     - 662 (7 flops)
+     - 424 (7 flops)
+     - 443 (7 flops)
+     - 662
    * - Cells resized
+     - 0
      - 0
      - 0
      - 0
@@ -441,27 +457,32 @@ old name.
      - 0
      - 0
      - 0
+     - 0
    * - Nets rerouted
-     - 1,854
      - at most 1,854
+     - 1,316
+     - 1,546
      - 2,132 (missed)
 
-The goals were set from the prediction after trial runs of the stage on a
-draft of the patch, and before the run recorded here. The cell counts have
-10% over the prediction for the buffers that repair adds to the new nets
-and that the old cones carried, which synthesis does not see. The net count
-was given no such allowance and is missed by 15%. Sign-off counts a net as
-rerouted when it was removed, added or routed differently. Of the 2,132,
-661 belonged to removed cells and 729 to added cells, 559 had their pins
-changed, and 183 kept their pins and were moved by the router to make room.
-The stage with the new flops inside the chains, at the chain ends and
-without its routed repair gave 2,153 to 2,154 nets, and the final stage
-2,132. The item stays open in ``signoff/pending``. Counting fewer nets
-needs an ECO that keeps the parts of the old cones that the new ones
-repeat, which the stage does not do yet.
+The goals were set from the prediction of the first stage (679 cells to
+add, 634 to remove, 1,854 nets) after trial runs on a draft of the patch,
+and before the first recorded run. The cell counts have 10% over that
+prediction for the buffers that repair adds to the new nets and that the
+old cones carried, which synthesis does not see. The net count was given no
+such allowance. The goals stay as they were set.
 
-Sign-off, before and after (slow corner for setup, fast for hold; sign-off
-runs of the same clone):
+The first stage rebuilt every changed cone whole and kept an old net only
+where it matched in form. It added 730 cells, removed 662, and rerouted
+2,132 nets, 15% over the goal: 661 nets of removed cells, 729 of added
+cells, 559 whose pins changed and 183 that the router moved to make room.
+Four versions of it gave 2,132 to 2,154 nets. The present stage, with old
+nets kept by function, reroutes 1,546: 442 nets of removed cells, 510 of
+added cells, 415 whose pins changed and 179 moved by the router. We counted
+the four kinds by comparing the nets of the two DEFs, and their sum equals
+sign-off's figure for both stages.
+
+Sign-off, before and after (slow corner for setup, fast for hold; the
+clean-clone run below):
 
 .. list-table::
    :header-rows: 1
@@ -471,16 +492,16 @@ runs of the same clone):
      - ECO 1
    * - Setup slack
      - +0.507 ns
-     - +0.177 ns
+     - +0.212 ns
    * - Hold slack
      - +0.090 ns
      - +0.090 ns
    * - Static IR drop
      - 0.55% (6.56 mV)
-     - 0.55% (6.62 mV)
+     - 0.55% (6.60 mV)
    * - Power, full-load window
      - 57.2 mW
-     - 57.3 mW
+     - 57.2 mW
    * - Placed cells
      - 53,940
      - 54,008
@@ -489,7 +510,7 @@ runs of the same clone):
      - 2.37, 1.49, 1.00 ns
    * - Clock skew, slow, typ, fast
      - 0.287, 0.192, 0.143 ns
-     - 0.275, 0.186, 0.139 ns
+     - 0.279, 0.188, 0.140 ns
    * - Scan chains
      - 1038 1040 1039 1039 1040 1040 1039 88
      - 1038 1040 1039 1046 1040 1036 1039 92
@@ -497,27 +518,33 @@ runs of the same clone):
      - 0, 0
      - 0, 0
 
-The worst setup path after the ECO is a new cone of the register file
-(``u_regs.phase[1]`` to ``u_regs.ack_rdata_q[12]``, 12 cells), whose cells
-the patched synthesis sized for area. The flow's extraction reads it at
-+0.141 ns and sign-off at +0.177 ns. The cross-domain path from the bridge's
-held address into ``u_regs.ack_rdata_q`` keeps 0.41 ns against its 7 ns
-bound, against 1.65 ns before.
+The worst setup path after the ECO is the crossing from the bridge's held
+address into the register file's response (``u_bridge.addr_q[9]`` to
+``u_regs.ack_rdata_q[11]``, 15 gates), with 0.21 ns left of its 7 ns
+bound. Before the ECO it kept 1.65 ns. The path runs through six old cells
+as far as the output of ``_39095_``, a net that the new cone reuses, and
+then through nine new cells, which synthesis sized for area. Two of them
+drive 78 and 45 fF of wire. The first stage left +0.177 ns on a new cone of
+the register file, and 0.41 ns on this crossing. The flow's extraction reads the ECO's worst path, a lane
+path of release 1.0, at +0.156 ns (+0.154 before).
 
-Sign-off ran on a fresh clone of d29bdd7, updated to b921755 before its ECO
-part, with ``make signoff SIGNOFF_FLAGS=--record``, in 109 minutes for both
+Sign-off ran on a fresh clone of 97d5f00 with an empty HOME, with
+``make signoff SIGNOFF_FLAGS=--record``, in 102 minutes for both
 levels. Release 1.0 passed again with every figure as before. ECO 1:
 
 .. code-block:: text
 
-    PASS  equiv        6 of 6 items passed, 167 s
-    PASS  frozen       7 of 7 items passed, 296 s
-    PASS  rtl          7 of 7 items passed, 676 s
-    PASS  drc          3 of 3 items passed, 2013 s
-    OPEN  goals        8 of 9 items passed, 0 s
-            fail nets_rerouted: 2132 (at most 1854) [open: ...]
+    PASS  equiv        6 of 6 items passed, 172 s
+    PASS  frozen       7 of 7 items passed, 328 s
+            note: logic: frozen.except allows 197 changes
+    PASS  slack        63 of 63 items passed, 139 s
+    PASS  ir           2 of 2 items passed, 666 s
+    PASS  rtl          7 of 7 items passed, 717 s
+    PASS  lvs          12 of 12 items passed, 954 s
+    PASS  drc          3 of 3 items passed, 2004 s
+    PASS  goals        9 of 9 items passed, 0 s
     N/A   record       24 figures were written to runs/signoff.csv, not compared
-    SIGNOFF OPEN kediri_doa_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS kediri_doa_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The project's checks on the ECO's layout, in the same run:
 
@@ -536,12 +563,12 @@ The project's checks on the ECO's layout, in the same run:
 netlist, which is release 1.0's with the change list made in it
 (``eco_synth.v``). Against the patched RTL's own synthesis it ended
 undecided on 168 registers of the lanes' second products, the logic that
-the patched synthesis maps anew and the ECO keeps. ``rtl`` proves the ECO's
-netlist against the patched RTL, with 482 compare points of the lane
-products resting on random cycles as in release 1.0. ``make
-handoff-open-eco1`` placed the ECO's views in an empty top with no
-negative interface slack at slow or fast, and found the GDS outline and all
-226 pins in agreement with the LEF.
+the patched synthesis maps anew and the ECO keeps (run on the first stage,
+not repeated). ``rtl`` proves the ECO's netlist against the patched RTL,
+with 480 of its 25,013 compare points, bits of the lane products, resting on
+random cycles as in release 1.0. ``make handoff-open-eco1`` placed the ECO's views in an empty
+top with no negative interface slack at slow or fast, and found the GDS
+outline and all 226 pins in agreement with the LEF.
 
 Existing runs and Verilator
 ---------------------------

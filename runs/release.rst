@@ -4,10 +4,40 @@ Releases
 Release 1.1, release 1.0 plus ECO 1
 -----------------------------------
 
-After the two-level ``make signoff SIGNOFF_FLAGS=--record`` ("Release 1.0
-and ECO 1 from one checkout"), we ran ``signoff run
-signoff/kediri_doa_eco1.toml --release --out`` on the same build, in 19
-minutes.
+Signed off
+~~~~~~~~~~
+
+After the two-level ``make signoff SIGNOFF_FLAGS=--record`` on the fresh
+clone of 97d5f00 ("ECO 1 signed off, both levels from one checkout"), we
+ran ``signoff run signoff/kediri_doa_eco1.toml --release --out`` on the
+same build, with its reports in a folder of their own. It took 16 minutes.
+
+.. code-block:: text
+
+    PASS  slack        63 of 63 items passed, 160 s
+    PASS  frozen       7 of 7 items passed, 317 s
+    PASS  rtl          7 of 7 items passed, 679 s
+    PASS  drc          3 of 3 items passed, 978 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS kediri_doa_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.1 is release 1.0 plus ECO 1, signed off at the content of
+97d5f00. Every check passed, every goal of the ECO was met (511 cells
+added, 443 removed, none resized or moved, 1,546 nets rerouted), and the
+26 recorded figures held within 2% of the sign-off run. The ECO's
+configuration lists no planted faults, so ``faults`` had nothing to judge
+here; release 1.0's faults ran in its own sign-off in the same clone. The
+kit's extra rules ran in the sign-off run and not here, as for release 1.0.
+
+First ECO stage, not signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the two-level ``make signoff SIGNOFF_FLAGS=--record`` on the fresh
+clone of d29bdd7 ("Release 1.0 and ECO 1 from one checkout, first ECO
+stage"), we ran ``signoff run signoff/kediri_doa_eco1.toml --release --out``
+on the same build, in 19 minutes.
 
 .. code-block:: text
 
@@ -19,10 +49,10 @@ minutes.
     PASS  record       26 of 26 items passed, 0 s
     SIGNOFF FAIL kediri_doa_eco1 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
 
-Release 1.1 is release 1.0 plus ECO 1 at the content of commit b921755. It
-is not signed off. Every check passed, the recorded figures held within 2%,
-and only the ECO's own goal on nets rerouted failed, which a release does
-not accept while it is open ("ECO 1, register path across resets").
+Release 1.1 at the content of commit b921755 was not signed off. Every
+check passed, the recorded figures held within 2%, and only the ECO's own
+goal on nets rerouted failed, which a release does not accept while it is
+open ("ECO 1, register path across resets").
 
 Release 1.0
 -----------

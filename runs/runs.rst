@@ -131,7 +131,7 @@ the synthesized count.
      - 1,688,882
      - 43,452
      - ``eco1.rst``, ``signoff.rst``
-   * - release bars on the ECO's build (release 1.1)
+   * - release bars on the ECO's build (b921755)
      - release (FAIL on ``nets_rerouted``)
      - +0.177 (sign-off)
      - 0
@@ -140,4 +140,24 @@ the synthesized count.
      - 0
      - 1,688,882
      - 43,452
+     - ``release.rst``
+   * - ECO 1 keeping old nets by function (97d5f00)
+     - sign-off (PASS)
+     - +0.212 (sign-off)
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,688,877
+     - 43,430
+     - ``eco1.rst``, ``signoff.rst``
+   * - release bars on the ECO's build (release 1.1)
+     - release (PASS)
+     - +0.212 (sign-off)
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,688,877
+     - 43,430
      - ``release.rst``

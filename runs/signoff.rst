@@ -1,8 +1,34 @@
 Sign-off
 ========
 
-Release 1.0 and ECO 1 from one checkout
----------------------------------------
+ECO 1 signed off, both levels from one checkout
+-----------------------------------------------
+
+After the ECO stage began to keep the old nets that compute parts of the
+new cones ("ECO 1, register path across resets"), we ran ``make signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of 97d5f00 with an empty HOME. It
+built release 1.0 from synthesis to the GDS, then ECO 1 on its routed
+database, ran the project's checks on both layouts and signed off both, in
+102 minutes.
+
+.. code-block:: text
+
+    SIGNOFF PASS kediri_doa: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS kediri_doa_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 1.0 gave every figure as before (setup +0.507 ns, hold +0.090 ns,
+6.56 mV, 57.2 mW, 53,940 placed cells), and its recorded rows did not
+change. ECO 1 added 511 cells, removed 443, resized and moved none and
+rerouted 1,546 nets, inside its goals of 747, 697, 0, 0 and 1,854. Its
+setup slack is +0.212 ns, hold +0.090 ns, the drop 0.55% (6.60 mV) and
+power 57.2 mW, with 54,008 placed cells, no router violation and no DRC
+marker. ``runs/signoff.csv`` took the ECO's new figures. Every project
+check passed on both layouts, and the make target exited 0. The routed
+DEFs of both levels were byte for byte those of the working build.
+``signoff/pending`` is empty, so the checks deleted it.
+
+Release 1.0 and ECO 1 from one checkout, first ECO stage
+--------------------------------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` now signs off both levels: release
 1.0 first, then ECO 1 on release 1.0's routed database. We ran it on a

@@ -69,15 +69,17 @@ has its own sign-off configuration, `signoff/kediri_doa_eco1.toml`, with the
 same locked limits, a frozen table against release 1.0's database and its
 own goals on the cells and nets that it changes.
 
-Release 1.1 is release 1.0 plus ECO 1 at the content of commit b921755. It
-is not signed off. In `make signoff` on a fresh clone, release 1.0 passed
-again and ECO 1 ended SIGNOFF OPEN: 29 checks and every project check
-passed, and one of the ECO's own goals was missed, 2,132 nets rerouted
-against the 1,854 that the patched synthesis predicts. `signoff run
---release` on the ECO therefore ended SIGNOFF FAIL on that goal, with 30
-checks passed (`runs/eco1.rst`, `runs/release.rst`). The ECO added 730
-cells and removed 662, moved or resized none, and left setup slack at
-+0.177 ns, hold at +0.090 ns and the drop at 0.55%.
+Release 1.1 is release 1.0 plus ECO 1, signed off at the content of commit
+97d5f00. `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of 97d5f00
+ended SIGNOFF PASS for release 1.0 (30 checks) and for ECO 1 (30 checks),
+with every project check passing on both layouts, and `signoff run
+--release` on the ECO's build ended SIGNOFF PASS with 31 checks
+(`runs/eco1.rst`, `runs/signoff.rst`, `runs/release.rst`). The ECO added
+511 cells, removed 443, moved or resized none and rerouted 1,546 nets,
+within its goals of 747, 697, 0, 0 and 1,854. It keeps the old nets that
+compute parts of the new cones, found by simulation and proved equal; a
+first version that rebuilt whole cones rerouted 2,132 nets and missed the
+last goal. Setup slack is +0.212 ns, hold +0.090 ns and the drop 0.55%.
 
 Nothing changes at the pins or in the abstract. Software sees the relink
 after a core reset and at power-on, the flush after an APB reset, and
@@ -122,6 +124,8 @@ Closed:
 - The hand-off folder, its first look from the SoC's side
   (`runs/handoff.rst`), and the power reports (`runs/power.rst`).
 - Release 1.0, signed off at the content of c2ffc69 (`runs/release.rst`).
+- ECO 1 on release 1.0's routed database and release 1.1, signed off at the
+  content of 97d5f00 (`runs/eco1.rst`, `runs/release.rst`).
 
 Open, or not checked:
 
@@ -156,19 +160,17 @@ Open, or not checked:
   (`runs/mutants.rst`).
 - The SoC-side timing of the views was looked at once in an empty top with
   no wires (`runs/handoff.rst`), and power is at the typical corner only.
-- ECO 1 misses its own goal on nets rerouted: 2,132 against the 1,854 that
-  the patched synthesis predicts. The stage replaces whole cones and does
-  not yet keep the parts of the old ones that the new ones repeat
-  (`signoff/pending`, `runs/eco1.rst`).
 - ECO 1's `equiv` compares its routed netlist with the ECO's synthesis
   netlist, release 1.0's with the change list made in it. Against the
   patched RTL's full synthesis it was undecided on 168 registers of the
   lanes' second products, which that synthesis maps anew and the ECO keeps.
-  The `rtl` check proves the ECO's netlist against the patched RTL, with 482
-  lane-product points on random cycles as in release 1.0.
-- After ECO 1 the worst setup path is a new cone of the register file
-  (+0.177 ns at sign-off), and the bridge-to-register-file crossing keeps
-  0.41 ns of its 7 ns bound, against 1.65 ns before.
+  The `rtl` check proves the ECO's netlist against the patched RTL, with 480
+  of 25,013 points, bits of the lane products, on random cycles as in
+  release 1.0.
+- After ECO 1 the worst setup path is the crossing from the bridge's held
+  address into the register file's response, with 0.21 ns left of its 7 ns
+  bound at sign-off against 1.65 ns before. Its new part is nine cells
+  that synthesis sized for area (`runs/eco1.rst`).
 
 ## Use
 
@@ -188,11 +190,13 @@ does the same for ECO 1 on release 1.0's database. It passes only when both
 end in SIGNOFF PASS.
 
 The project needs the installed sign-off command `signoff` (configuration in
-`signoff/kediri_doa.toml` and `signoff/faults.toml`, locked limits in
-`signoff/kediri_doa.limits.toml`, open items in `signoff/pending`), the IHP
-SG13G2 PDK in `$PDK_ROOT`, the layout platform in `$FLOW_HOME`, KLayout's
-Python module for the fill, and the tools listed in `tools/README.rst`,
-which also says which tool runs each step.
+`signoff/kediri_doa.toml`, `signoff/kediri_doa_eco1.toml` and
+`signoff/faults.toml`, locked limits in `signoff/kediri_doa.limits.toml`,
+open items in `signoff/pending`, which the project's checks delete when it
+is empty, as it is now), the IHP SG13G2 PDK in `$PDK_ROOT`, the layout
+platform in `$FLOW_HOME`, KLayout's Python module for the fill, and the
+tools listed in `tools/README.rst`, which also says which tool runs each
+step.
 
 Generated files are committed with their generators: `tests/cases/` by
 `model/gen_cases.py`, `doc/placed.png` and `doc/routed.png` by `make
