@@ -7,7 +7,9 @@ set_thread_count $threads
 
 # LIBRARIES
 # The standard cells go first, because the first Liberty file sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {[info exists ::env(CELL_LIBERTY)] && $::env(CELL_LIBERTY) ne ""} { set cell_liberty $::env(CELL_LIBERTY) }
+read_liberty $cell_liberty
 set macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib

@@ -11,8 +11,9 @@ MEMORY_NAMES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist R
 SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach memory,$(MEMORY_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
 
-# $(call synthesize,OUT_DIR,SDC,SOURCES)
-synthesize = THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(DESIGN) $(3) > $(1)/synth.log 2>&1 \
+# $(call synthesize,OUT_DIR,SDC,SOURCES) maps to the kit's slow cell Liberty, or
+# to CELL_LIBERTY where a level names another copy of it.
+synthesize = THREADS=$(THREADS) CELL_LIBERTY=$(CELL_LIBERTY) $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(DESIGN) $(3) > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
 # The routed repair and the wiring check run the router's own commands from
