@@ -1,10 +1,37 @@
 DESIGN := kediri_doa
-BUILD := build/$(DESIGN)
+GRADE := $(DESIGN)_150
+
+# LEVELS
+# Release 1.0 is built by default. LEVEL=kediri_doa_150 builds the 150 MHz
+# grade of release 1.1's function with the same rules in a folder of its own,
+# with its own constraints and the cell Liberty that sign-off reads.
+LEVEL ?= $(DESIGN)
+export LEVEL
+ECO1_DIR ?= build/$(DESIGN)_eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.v)))
+ECO1_BENCH := $(ECO1_SRC)/tb/$(DESIGN)_tb.sv
+ifeq ($(LEVEL),$(GRADE))
+BUILD ?= build/$(GRADE)
+RTL ?= $(ECO1_RTL)
+BENCH ?= $(ECO1_BENCH)
+SDC_DIR ?= constraints/$(GRADE)
+SIGNOFF_CONFIG ?= signoff/$(GRADE).toml
+PENDING_KEY ?= $(GRADE)
+RELEASE_BUILD ?= build/$(DESIGN)
+CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The grade's pins are release 1.1's, so ECO 1 is built first.
+FLOORPLAN_PINS := $(ECO1_DIR)/layout/final.def
+else ifneq ($(LEVEL),$(DESIGN))
+$(error LEVEL is $(DESIGN) or $(GRADE), not $(LEVEL))
+endif
+BUILD ?= build/$(DESIGN)
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 RTL ?= $(sort $(wildcard rtl/*.v))
-FLOW_SDC := constraints/func.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SDC_DIR ?= constraints
+FLOW_SDC := $(SDC_DIR)/func.sdc
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 # --record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
@@ -38,7 +65,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 # LAYOUT
 # Each stage reads the database of the one before and writes its own.
 FLOW_COMMON := flow/settings.tcl $(FLOW_SDC) tools/tools.mk
-$(LAYOUT_DIR)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+$(LAYOUT_DIR)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl $(FLOORPLAN_PINS) $(FLOW_COMMON) FORCE
 	$(refresh_hash)
 $(LAYOUT_DIR)/scan_swap.sha: $(LAYOUT_DIR)/floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
 	$(refresh_hash)
@@ -50,7 +77,7 @@ $(LAYOUT_DIR)/scan_stitch.sha: $(LAYOUT_DIR)/global_place.odb flow/scan_stitch.t
 	$(refresh_hash)
 $(LAYOUT_DIR)/detail_place.sha: $(LAYOUT_DIR)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
 	$(refresh_hash)
-$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/detail_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/detail_place.odb flow/cts.tcl flow/useful_skew.tcl $(FLOW_COMMON) FORCE
 	$(refresh_hash)
 $(LAYOUT_DIR)/global_route.sha: $(LAYOUT_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE
 	$(refresh_hash)
@@ -159,7 +186,7 @@ early: $(LAYOUT_DIR)/scan_stitch.def
 # SRAM ENABLES
 # The quarter-rate run goes twice: the first gives its window, the second
 # counts each macro's enabled and busy cycles over that window.
-BENCH := tb/kediri_doa_tb.sv
+BENCH ?= tb/kediri_doa_tb.sv
 SRAM_ENABLE_DIR := $(BUILD)/sram_enable
 SRAM_ENABLE_SOURCES := $(RTL) $(BENCH) tests/sram_enable_top.sv
 
@@ -224,7 +251,7 @@ power-ratios: $(POWER_DIR)/full_load.rpt $(POWER_DIR)/quarter.rpt $(POWER_DIR)/i
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_FILES := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(foreach corner,$(CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef $(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
-	$(VIEW_DIR)/$(DESIGN).lef $(foreach mode,func shift mbist,constraints/$(mode).sdc) \
+	$(VIEW_DIR)/$(DESIGN).lef $(foreach mode,func shift mbist,$(SDC_DIR)/$(mode).sdc) \
 	$(foreach run,full_load quarter idle,$(POWER_DIR)/$(run).rpt)
 
 handoff: gds views
@@ -291,7 +318,7 @@ STDCELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SCAN_NETLIST ?= $(if $(wildcard $(LAYOUT_DIR)/final.v),$(LAYOUT_DIR)/final.v,$(LAYOUT_DIR)/scan_stitch.v)
 SCAN_REPORT ?= $(LAYOUT_DIR)/scan_chains.txt
 SCAN_CHAINS := $(shell sed -n 's/^set scan(chains) *\([0-9]*\).*/\1/p' flow/settings.tcl)
-SHIFT_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk -period *\([0-9.]*\).*/\1/p' constraints/shift.sdc)
+SHIFT_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk -period *\([0-9.]*\).*/\1/p' $(SDC_DIR)/shift.sdc)
 GATING_NETLISTS ?= $(SYNTH_DIR)/$(DESIGN).v $(SCAN_NETLIST)
 GATED_MIN_PCT := 92
 
@@ -406,13 +433,9 @@ correlation: $(foreach corner,slow fast,$(foreach cells,kit platform,$(CORRELATI
 # and flow stay as they are. The patches in eco/ are applied to copies in the
 # ECO's folder, and the ECO's own make runs the main rules for the GDS, views
 # and checks on that folder.
-ECO1_DIR ?= build/$(DESIGN)_eco1
 RELEASE_BUILD ?= $(BUILD)
 RELEASE_LAYOUT := $(RELEASE_BUILD)/layout
 RELEASE_NETLIST := $(RELEASE_BUILD)/synth/$(DESIGN).v
-ECO1_SRC := $(ECO1_DIR)/src
-ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.v)))
-ECO1_BENCH := $(ECO1_SRC)/tb/$(DESIGN)_tb.sv
 ECO1_BENCH_RUNS ?= eco/eco1_bench_runs.txt
 ECO1_NETLIST := $(ECO1_DIR)/synth/$(DESIGN).v
 ECO1_LAYOUT := $(ECO1_DIR)/layout
@@ -437,6 +460,7 @@ $(ECO1_DIR)/design.json: design.json $(ECO1_RTL) $(ECO1_BENCH) $(ECO1_BENCH_RUNS
 	python3 scripts/patched_design.py --design design.json --sources $(ECO1_SRC) --runs $(ECO1_BENCH_RUNS) --out $@
 eco1-design: $(ECO1_DIR)/design.json
 
+ifeq ($(LEVEL),$(DESIGN))
 # PATCHED SYNTHESIS
 # In the ECO's own make the main synthesis rules name these same files.
 ifneq ($(BUILD),$(ECO1_DIR))
@@ -478,7 +502,7 @@ eco1: $(ECO1_LAYOUT)/final.odb
 # checks keep rows of their own in the pending list. The ECO has no placed or
 # clock-tree stage, so only the final layout checks and the routed picture
 # apply to it.
-ECO1_SETTINGS = BUILD=$(ECO1_DIR) RTL="$(ECO1_RTL)" BENCH=$(ECO1_BENCH) SIGNOFF_CONFIG=$(ECO1_CONFIG) \
+ECO1_SETTINGS = LEVEL=$(DESIGN) BUILD=$(ECO1_DIR) RTL="$(ECO1_RTL)" BENCH=$(ECO1_BENCH) SIGNOFF_CONFIG=$(ECO1_CONFIG) \
 	PENDING_KEY=$(DESIGN)_eco1 RELEASE_BUILD=$(RELEASE_BUILD) ECO1_DIR=$(ECO1_DIR)
 ECO1_CHECKS := check-floorplan-final clock-tree-final four-state scan-shift gating sram-enable power-ratios density
 
@@ -501,3 +525,28 @@ signoff-eco1: eco1-gds eco1-views $(ECO1_DIR)/design.json $(ECO1_DIR)/eco_synth.
 	$(MAKE) $(ECO1_SETTINGS) -k $(ECO1_CHECKS); checks=$$?; \
 	$(call signoff_verdict,$(ECO1_CONFIG),$(ECO1_SIGNOFF_FLAGS),$(ECO1_DIR)/signoff.log); verdict=$$?; \
 	test $$checks -eq 0 && test $$verdict -eq 0
+endif
+
+# 150 MHZ GRADE
+# The grade is release 1.1's function built anew at 6.666 ns. Its make runs
+# the main rules with LEVEL=$(GRADE), after ECO 1, whose routed pins it takes.
+# make place-150 runs the main target place for the grade, and so on.
+GRADE_DIR := build/$(GRADE)
+GRADE_CONFIG := signoff/$(GRADE).toml
+GRADE_PERIOD_NS := 6.666
+GRADE_BOUND_NS := 6.6
+.PHONY: constraints-150 grade-design
+
+constraints-150:
+	python3 scripts/grade_constraints.py --out constraints/$(GRADE) --period $(GRADE_PERIOD_NS) --bound $(GRADE_BOUND_NS)
+
+$(GRADE_DIR)/design.json: design.json $(ECO1_RTL) $(ECO1_BENCH) $(ECO1_BENCH_RUNS) scripts/patched_design.py
+	@mkdir -p $(@D)
+	python3 scripts/patched_design.py --design design.json --sources $(ECO1_SRC) --runs $(ECO1_BENCH_RUNS) \
+		--clock clk=$(GRADE_PERIOD_NS) --sdc constraints/$(GRADE)/func.sdc --out $@
+grade-design: $(GRADE_DIR)/design.json
+
+ifeq ($(LEVEL),$(DESIGN))
+%-150: eco1 $(GRADE_DIR)/design.json
+	$(MAKE) LEVEL=$(GRADE) $*
+endif

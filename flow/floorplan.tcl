@@ -160,6 +160,30 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
 
 # PINS
+# A drop-in level takes every signal pin of a routed DEF, shape and place.
+proc copy_pins {def} {
+    set source [open $def]
+    set text [read $source]
+    close $source
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} { error "$def has no PINS section" }
+    set copied 0
+    foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline \
+            {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (\d+) (\d+) \) N ;} $pins] {
+        set name [string map {\\ {}} $name]
+        set term [$::block findBTerm $name]
+        if {$term eq "NULL"} { error "$def has pin $name, which the netlist lacks" }
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    foreach term [$::block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        if {![llength [$term getBPins]]} { error "pin [$term getName] is not in $def" }
+    }
+    puts "pins: $copied copied from $def"
+}
+
 # Snapshot pins come in between the intake banks, result pins leave between
 # the spectrum banks, and the clock and reset enter at the southwest corner.
 set snap_low [expr {$y0 + $intake_height}]
@@ -168,11 +192,15 @@ set result_low [expr {$middle_y - $floorplan(spectrum_gap) / 2 + $floorplan(halo
 set result_high [expr {$middle_y + $floorplan(spectrum_gap) / 2 - $floorplan(halo)}]
 set corner_low [expr {$x0 + $intake_width + $floorplan(halo)}]
 set corner_high [expr {$corner_low + $floorplan(corner_span)}]
-set_io_pin_constraint -pin_names [get_ports $floorplan(pins,left)] -region left:$snap_low-$snap_high
-set_io_pin_constraint -pin_names [get_ports $floorplan(pins,right)] -region right:$result_low-$result_high
-set_io_pin_constraint -pin_names [get_ports $floorplan(corner_pins)] -region bottom:$corner_low-$corner_high
-set_io_pin_constraint -pin_names [get_ports $floorplan(pins,bottom)] -region bottom:$corner_high-[expr {$x1 - $spectrum_width}]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance $floorplan(halo)
+if {$floorplan(pins_from) eq ""} {
+    set_io_pin_constraint -pin_names [get_ports $floorplan(pins,left)] -region left:$snap_low-$snap_high
+    set_io_pin_constraint -pin_names [get_ports $floorplan(pins,right)] -region right:$result_low-$result_high
+    set_io_pin_constraint -pin_names [get_ports $floorplan(corner_pins)] -region bottom:$corner_low-$corner_high
+    set_io_pin_constraint -pin_names [get_ports $floorplan(pins,bottom)] -region bottom:$corner_high-[expr {$x1 - $spectrum_width}]
+    place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance $floorplan(halo)
+} else {
+    copy_pins $floorplan(pins_from)
+}
 
 check_constrained
 save_stage floorplan def

@@ -1,4 +1,5 @@
 set design kediri_doa
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set build $::env(BUILD)
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
@@ -9,7 +10,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # reads too; the kit's own technology LEF names its vias otherwise.
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set slow_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_liberty_dir $kit/sg13g2_stdcell/lib
+set slow_lib $cell_liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set memories {
     RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -36,6 +38,7 @@ set floorplan(pair_channel) 150.0        ;# logic between two facing 64x64 banks
 set floorplan(spectrum_gap) 200.0        ;# res_* pins between the spectrum banks
 set floorplan(corner_pins) {clk rst_n}
 set floorplan(corner_span) 150.0         ;# clock and reset pins this far from the core's west end
+set floorplan(pins_from) ""               ;# a routed DEF whose signal pins are copied
 
 # Pin sides and macro orientations, by pattern.
 set floorplan(pins,left) {snap_*}
@@ -110,6 +113,7 @@ set cts(setup_margin) 0.2
 set cts(hold_margin) 0.1                 ;# the SRAMs' hold, which the fast corner sets
 set cts(insertion_limit) 3.0
 set cts(skew_limit) 0.6
+set cts(useful_skew) 0
 
 # CORNERS
 # Each corner names the suffix of the cell and SRAM Liberty files, and the
@@ -143,7 +147,7 @@ proc read_libraries {{corners {}}} {
     define_corners {*}$corners
     foreach name $corners {
         lassign $::corner($name) cell_suffix memory_suffix
-        read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
+        read_liberty -corner $name $::cell_liberty_dir/sg13g2_stdcell_$cell_suffix.lib
         foreach memory $memories {
             read_liberty -corner $name $kit/sg13g2_sram/lib/${memory}_$memory_suffix.lib
         }
@@ -161,6 +165,28 @@ proc read_constraints {sdc} {
         error "constraints in $sdc match nothing:\n[join $misses \n]"
     }
     source $::platform/setRC.tcl
+    if {$::keep_lef_resistance} { lef_resistance }
+}
+
+# The RC script sets the placement estimates, and also writes its layer and
+# via resistances into the technology, which every saved stage then carries.
+# A level that keeps the LEF's puts them back after it.
+set keep_lef_resistance 0
+proc lef_resistance {} {
+    set tech [ord::get_db_tech]
+    set source [open $::tech_lef]
+    set layer ""
+    set count 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {^LAYER (\S+)} $line -> layer]} continue
+        if {$layer ne "" && [regexp {^\s+RESISTANCE (?:RPERSQ )?([\d.eE+-]+) ;} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+            incr count
+            set layer ""
+        }
+    }
+    close $source
+    if {!$count} { error "$::tech_lef gives no layer resistance" }
 }
 
 # Repairs time the paths of every mode at once, so the pins that the
@@ -199,4 +225,18 @@ proc save_stage {name args} {
     write_db $build/$name.odb
     if {"def" in $args} { write_def $build/$name.def }
     if {"netlist" in $args} { write_verilog $build/$name.v }
+}
+
+# 150 MHZ GRADE
+# The grade times and repairs with the cell Liberty that sign-off reads and
+# the LEF's layer resistances, takes release 1.1's pins, and delays early
+# lane leaves after the clock tree.
+if {$level eq "kediri_doa_150"} {
+    set cell_liberty_dir $platform/lib
+    set slow_lib $cell_liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+    set keep_lef_resistance 1
+    set floorplan(pins_from) build/kediri_doa_eco1/layout/final.def
+    set cts(useful_skew) 0
+} elseif {$level ne $design} {
+    error "no settings for level $level"
 }

@@ -47,6 +47,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True, help="the release's design file")
 parser.add_argument("--sources", required=True, help="the folder that holds the patched rtl/ and tb/")
 parser.add_argument("--runs", required=True, help="the new bench runs, one plusarg string a line")
+parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                    help="a clock's period and target for a speed grade")
+parser.add_argument("--sdc", action="append", default=[], help="the grade's flow constraints")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -72,6 +75,21 @@ for run in read_runs(arguments.runs):
     if run in plusargs:
         fail(f"{arguments.runs}: '{run}' is already a run of the bench")
     plusargs.append(run)
+
+# SPEED GRADE
+clocks = {clock["port"]: clock for clock in design["clocks"]}
+for item in arguments.clock:
+    port, _, text = item.partition("=")
+    try:
+        period = float(text)
+    except ValueError:
+        fail(f"--clock {item}: no period in ns")
+    if port not in clocks:
+        fail(f"--clock {item}: {arguments.design} has no clock {port}")
+    clocks[port]["period_ns"] = period
+    clocks[port]["target_ns"] = period
+if arguments.sdc:
+    design["flow"]["sdc"] = arguments.sdc
 
 with open(arguments.out + ".new", "w") as handle:
     json.dump(design, handle, indent=2)

@@ -1,0 +1,1 @@
+error "useful skew is not written yet"
