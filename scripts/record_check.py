@@ -4,23 +4,8 @@ import os
 import re
 import sys
 
-
-def update_pending(path, key, text):
-    """Write the row KEY TEXT, or remove it when TEXT is None."""
-    rows = []
-    if os.path.exists(path):
-        with open(path) as handle:
-            rows = handle.read().splitlines()
-    kept = [row for row in rows if row.split(maxsplit=1)[:1] != [key]]
-    if text is not None:
-        kept.append(f'{key:<28}{text}')
-    if kept == rows:
-        return
-    if kept:
-        with open(path, 'w') as handle:
-            handle.write(''.join(row + '\n' for row in kept))
-    elif os.path.exists(path):
-        os.remove(path)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pending  # noqa: E402
 
 
 def main():
@@ -63,7 +48,7 @@ def main():
 
     state, text = verdict
     print(f'{arguments.check} {state}: {text}')
-    update_pending(arguments.pending, arguments.key, None if state == 'PASS' else text)
+    pending.update(arguments.key, None if state == 'PASS' else text, arguments.pending)
     return 0 if state == 'PASS' else 1
 
 
