@@ -46,7 +46,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place detail cts route final gds views pictures signoff early check-floorplan check-floorplan-final clock-tree equivalence ci clean FORCE
 .PHONY: sram-enable power-ratios density clock-tree-final damage handoff handoff-open
 .PHONY: eco1-sources eco1-synth eco1-design eco1 eco1-gds eco1-views eco1-pictures eco1-checks
-.PHONY: handoff-eco1 handoff-open-eco1 signoff-eco1
+.PHONY: handoff-eco1 handoff-open-eco1 signoff-eco1 signoff-level signoff-10
 all: synth place equivalence detail cts check-floorplan clock-tree gds views pictures handoff
 
 # CONTENT HASHES
@@ -77,13 +77,13 @@ $(LAYOUT_DIR)/scan_stitch.sha: $(LAYOUT_DIR)/global_place.odb flow/scan_stitch.t
 	$(refresh_hash)
 $(LAYOUT_DIR)/detail_place.sha: $(LAYOUT_DIR)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
 	$(refresh_hash)
-$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/detail_place.odb flow/cts.tcl flow/useful_skew.tcl $(FLOW_COMMON) FORCE
+$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/detail_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
 	$(refresh_hash)
-$(LAYOUT_DIR)/global_route.sha: $(LAYOUT_DIR)/cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE
+$(LAYOUT_DIR)/global_route.sha: $(LAYOUT_DIR)/cts.odb flow/global_route.tcl flow/useful_skew.tcl $(FLOW_COMMON) FORCE
 	$(refresh_hash)
 $(LAYOUT_DIR)/detail_route.sha: $(LAYOUT_DIR)/global_route.odb flow/detail_route.tcl $(ROUTED_REPAIR) $(FLOW_COMMON) FORCE
 	$(refresh_hash)
-$(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/detail_route.odb flow/final.tcl $(WIRING_CHECK) $(FLOW_COMMON) FORCE
+$(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/detail_route.odb flow/final.tcl flow/write_results.tcl $(WIRING_CHECK) $(FLOW_COMMON) FORCE
 	$(refresh_hash)
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha
@@ -278,16 +278,31 @@ handoff-open: handoff
 	$(PYTHON_EXE) scripts/gds_pins.py --map $(PLATFORM_DIR)/sg13g2.map $(HANDOFF_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).lef
 
 # SIGN-OFF
-# From a clean checkout: the layout to GDS, its views and checks, then the
-# sign-off run, which proves the final netlist equal to the RTL itself.
-# The project's own checks come first, since each keeps its row in the
-# pending list that the sign-off run reads. Release 1.0 is signed off first
-# and ECO 1 on its database after it, whatever release 1.0 gave.
-signoff: gds views check-floorplan check-floorplan-final clock-tree $(LAYOUT_DIR)/final_clock_tree.log
+# From a clean checkout: each level's layout to GDS, its views and checks,
+# then the sign-off run, which proves the final netlist equal to the RTL
+# itself. The project's own checks come first, since each keeps its row in
+# the pending list that the sign-off run reads. make signoff builds release
+# 1.0, ECO 1 on its database and the 150 MHz grade one after another, checks
+# that the two signed-off routed DEFs are unchanged, and then signs off the
+# three levels side by side. It passes only when all three pass.
+SIGNOFF_JOBS ?= 3
+signoff-level: gds views check-floorplan check-floorplan-final clock-tree $(LAYOUT_DIR)/final_clock_tree.log
 	$(MAKE) -k four-state scan-shift gating sram-enable power-ratios density; checks=$$?; \
 	$(call signoff_verdict,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),$(BUILD)/signoff.log); verdict=$$?; \
-	$(MAKE) signoff-eco1; eco=$$?; \
-	test $$checks -eq 0 && test $$verdict -eq 0 && test $$eco -eq 0
+	test $$checks -eq 0 && test $$verdict -eq 0
+
+ifeq ($(LEVEL),$(DESIGN))
+signoff-10: signoff-level
+signoff:
+	$(MAKE) gds views check-floorplan check-floorplan-final clock-tree clock-tree-final
+	$(MAKE) eco1-gds eco1-views
+	$(MAKE) gds-150 views-150 check-floorplan-150 check-floorplan-final-150 clock-tree-150 \
+		clock-tree-final-150
+	$(MAKE) release-defs
+	$(MAKE) -j$(SIGNOFF_JOBS) --output-sync=target signoff-10 signoff-eco1 signoff-150
+else
+signoff: signoff-level
+endif
 
 # $(call signoff_verdict,CONFIG,FLAGS,LOG) passes on SIGNOFF PASS alone. An
 # open or partial run exits 0 as well, so the verdict line is read.
@@ -488,7 +503,7 @@ $(ECO1_DIR)/eco_synth.v: $(RELEASE_NETLIST) $(ECO1_NETLIST) $(ECO1_DIR)/cones.js
 # The ECO reads release 1.0's final database, so a clean checkout builds
 # release 1.0 first. Its own final database has a rule of its own, which
 # keeps the ECO's make from reaching it through the main flow's stages.
-$(ECO1_LAYOUT)/eco.sha: $(RELEASE_LAYOUT)/final.odb $(ECO1_NETLIST) $(ECO1_DIR)/cones.json flow/eco.tcl \
+$(ECO1_LAYOUT)/eco.sha: $(RELEASE_LAYOUT)/final.odb $(ECO1_NETLIST) $(ECO1_DIR)/cones.json flow/eco.tcl flow/write_results.tcl \
 		$(ROUTED_REPAIR) $(WIRING_CHECK) $(FLOW_COMMON) FORCE
 	$(refresh_hash)
 $(ECO1_LAYOUT)/final.odb: private LAYOUT_DIR := $(ECO1_LAYOUT)

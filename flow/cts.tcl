@@ -23,11 +23,6 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# USEFUL SKEW
-if {$cts(useful_skew)} {
-    source [file join [file dirname [info script]] useful_skew.tcl]
-}
-
 # SETUP
 free_modes
 repair_design

@@ -167,7 +167,7 @@ proc copy_pins {def} {
     close $source
     if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} { error "$def has no PINS section" }
     set copied 0
-    foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline \
+    foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
             {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (\d+) (\d+) \) N ;} $pins] {
         set name [string map {\\ {}} $name]
         set term [$::block findBTerm $name]

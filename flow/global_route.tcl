@@ -21,7 +21,12 @@ report_worst_slack -max > $build/global_route.before_repair.rpt
 report_worst_slack -min >> $build/global_route.before_repair.rpt
 
 # REPAIR
+# Useful skew goes first, on the routed clock estimates, because the
+# placement estimates do not show the lanes' early leaves.
 global_route -start_incremental
+if {$cts(useful_skew)} {
+    source [file join [file dirname [info script]] useful_skew.tcl]
+}
 repair_design -slew_margin $routing(limit_margin) -cap_margin $routing(limit_margin)
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)

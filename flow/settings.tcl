@@ -114,6 +114,12 @@ set cts(hold_margin) 0.1                 ;# the SRAMs' hold, which the fast corn
 set cts(insertion_limit) 3.0
 set cts(skew_limit) 0.6
 set cts(useful_skew) 0
+set cts(skew_launch) {u_scan.gen_copy*.broadcast*}   ;# the factor broadcast copies
+set cts(skew_capture) {gen_lane*.u_lane.prod_*}      ;# the lanes' first product registers
+set cts(skew_target) 0.8                 ;# paths from the copies under this slack before repair (ns)
+set cts(skew_bound) 0.55                 ;# latest sink over earliest, inside the 0.6 ns limit
+set cts(skew_least) 0.03                 ;# smallest delay worth a buffer
+set cts(skew_cells) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # CORNERS
 # Each corner names the suffix of the cell and SRAM Liberty files, and the
@@ -236,7 +242,7 @@ if {$level eq "kediri_doa_150"} {
     set slow_lib $cell_liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib
     set keep_lef_resistance 1
     set floorplan(pins_from) build/kediri_doa_eco1/layout/final.def
-    set cts(useful_skew) 0
+    set cts(useful_skew) 1
 } elseif {$level ne $design} {
     error "no settings for level $level"
 }
