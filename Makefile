@@ -7,6 +7,7 @@ GRADE := $(DESIGN)_150
 # with its own constraints and the cell Liberty that sign-off reads.
 LEVEL ?= $(DESIGN)
 export LEVEL
+GRADE_PERIOD_NS := 6.666
 ECO1_DIR ?= build/$(DESIGN)_eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.v)))
@@ -20,6 +21,8 @@ SIGNOFF_CONFIG ?= signoff/$(GRADE).toml
 PENDING_KEY ?= $(GRADE)
 RELEASE_BUILD ?= build/$(DESIGN)
 CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The bench's own runs take the grade's clock too.
+BENCH_PERIOD ?= +period_ns=$(GRADE_PERIOD_NS)
 # The grade's pins are release 1.1's, so ECO 1 is built first.
 FLOORPLAN_PINS := $(ECO1_DIR)/layout/final.def
 else ifneq ($(LEVEL),$(DESIGN))
@@ -192,10 +195,10 @@ SRAM_ENABLE_SOURCES := $(RTL) $(BENCH) tests/sram_enable_top.sv
 
 sram-enable:
 	@mkdir -p $(SRAM_ENABLE_DIR)
-	$(call simulate,sram_enable_top,$(SRAM_ENABLE_SOURCES),+test=quarter,$(SRAM_ENABLE_DIR)/window.log)
+	$(call simulate,sram_enable_top,$(SRAM_ENABLE_SOURCES),+test=quarter $(BENCH_PERIOD),$(SRAM_ENABLE_DIR)/window.log)
 	window=$$(python3 scripts/bench_log.py window $(SRAM_ENABLE_DIR)/window.log quarter_start_ns quarter_end_ns) || exit 1; \
 	set -- $$window; \
-	$(call simulate,sram_enable_top,$(SRAM_ENABLE_SOURCES),+test=quarter +count_from_ns=$$1 +count_to_ns=$$2,$(SRAM_ENABLE_DIR)/count.log)
+	$(call simulate,sram_enable_top,$(SRAM_ENABLE_SOURCES),+test=quarter +count_from_ns=$$1 +count_to_ns=$$2 $(BENCH_PERIOD),$(SRAM_ENABLE_DIR)/count.log)
 	python3 scripts/sram_enable.py --key $(PENDING_KEY)_sram_enable $(SRAM_ENABLE_DIR)/count.log
 
 # POWER RATIOS
@@ -226,13 +229,13 @@ $(POWER_DIR)/netlist.sha: FORCE
 		&& if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(POWER_DIR)/%.window: $(POWER_DIR)/rtl.sha
-	$(call simulate,$(POWER_TOP),$(RTL) $(BENCH) tests/$(POWER_TOP).sv,+test=$(power_test_$*),$(POWER_DIR)/$*.rtl.log)
+	$(call simulate,$(POWER_TOP),$(RTL) $(BENCH) tests/$(POWER_TOP).sv,+test=$(power_test_$*) $(BENCH_PERIOD),$(POWER_DIR)/$*.rtl.log)
 	python3 scripts/bench_log.py window $(POWER_DIR)/$*.rtl.log $(power_window_$*) > $@.new
 	@mv $@.new $@
 
 $(POWER_DIR)/%.saif: $(POWER_DIR)/%.window $(POWER_DIR)/netlist.sha
 	set -- $$(cat $<); \
-	$(call record_activity,$(POWER_TOP),$(POWER_NETLIST) $(BENCH) tests/$(POWER_TOP).sv,+test=$(power_test_$*) +activity_to_ns=$$2,$(POWER_DIR)/$*.netlist.log,$@.new,$$1)
+	$(call record_activity,$(POWER_TOP),$(POWER_NETLIST) $(BENCH) tests/$(POWER_TOP).sv,+test=$(power_test_$*) +activity_to_ns=$$2 $(BENCH_PERIOD),$(POWER_DIR)/$*.netlist.log,$@.new,$$1)
 	python3 scripts/bench_log.py stopped $(POWER_DIR)/$*.netlist.log $$(cut -d ' ' -f 2 $<) $(POWER_DIR)/$*.rtl.log
 	@mv $@.new $@
 
@@ -420,6 +423,17 @@ CLOSURE_REPORTS += $(CLOSURE_DIR)/fill_coupling_slow.rpt $(CLOSURE_DIR)/fill_cou
 closure: $(CLOSURE_REPORTS)
 	@cat $^
 
+# PATH CLASSES
+# The setup paths that the grade's budgets name (SRAM outputs, the factor
+# chain, both crossings, the Cholesky operands and the lanes' outputs) on a
+# saved stage, with the clock arrival at both ends.
+.PHONY: path-classes
+$(BUILD)/reports/paths_%.rpt: $(LAYOUT_DIR)/%.odb scripts/path_classes.tcl flow/settings.tcl $(FLOW_SDC)
+	@mkdir -p $(@D)
+	STAGE=$* REPORT=$@ $(call layout,scripts/path_classes.tcl,$(@D)/paths_$*.log,)
+path-classes: $(foreach stage,scan_stitch cts final,$(BUILD)/reports/paths_$(stage).rpt)
+	@grep -h -v '^    ' $^
+
 # CORRELATION
 # The worst setup path and the repair margins with the kit's and the
 # platform's cell Liberty, and the drop with the database's and the LEF's
@@ -548,9 +562,8 @@ endif
 # make place-150 runs the main target place for the grade, and so on.
 GRADE_DIR := build/$(GRADE)
 GRADE_CONFIG := signoff/$(GRADE).toml
-GRADE_PERIOD_NS := 6.666
 GRADE_BOUND_NS := 6.6
-.PHONY: constraints-150 grade-design
+.PHONY: constraints-150 grade-design abstract-150
 
 constraints-150:
 	python3 scripts/grade_constraints.py --out constraints/$(GRADE) --period $(GRADE_PERIOD_NS) --bound $(GRADE_BOUND_NS)
@@ -560,6 +573,10 @@ $(GRADE_DIR)/design.json: design.json $(ECO1_RTL) $(ECO1_BENCH) $(ECO1_BENCH_RUN
 	python3 scripts/patched_design.py --design design.json --sources $(ECO1_SRC) --runs $(ECO1_BENCH_RUNS) \
 		--clock clk=$(GRADE_PERIOD_NS) --sdc constraints/$(GRADE)/func.sdc --out $@
 grade-design: $(GRADE_DIR)/design.json
+
+# The grade's abstract must match release 1.1's in outline and pins.
+abstract-150: views-150 eco1-views
+	python3 scripts/lef_compare.py --supplies $(ECO1_DIR)/layout/views/$(DESIGN).lef $(GRADE_DIR)/layout/views/$(DESIGN).lef
 
 ifeq ($(LEVEL),$(DESIGN))
 %-150: eco1 $(GRADE_DIR)/design.json

@@ -243,6 +243,7 @@ if {$level eq "kediri_doa_150"} {
     set keep_lef_resistance 1
     set floorplan(pins_from) build/kediri_doa_eco1/layout/final.def
     set cts(useful_skew) 1
+    set cts(skew_limit) 0.55
 } elseif {$level ne $design} {
     error "no settings for level $level"
 }

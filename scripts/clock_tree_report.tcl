@@ -60,12 +60,12 @@ foreach name $report_corners {
     puts [format "%-4s insertion delay %.3f ns at %s (limit %.1f)" $name $longest $last_pin $cts(insertion_limit)]
     puts [format "%-4s earliest sink   %.3f ns at %s" $name $shortest $first_pin]
     puts [format "%-4s SRAM clock pins %.3f to %.3f ns" $name $memory_low $memory_high]
-    puts [format "%-4s skew            %.3f ns (limit %.1f)" $name $skew $cts(skew_limit)]
+    puts [format "%-4s skew            %.3f ns (limit %.2f)" $name $skew $cts(skew_limit)]
     if {$longest > $cts(insertion_limit)} {
         lappend misses [format "insertion delay %.3f ns at %s over %.1f" $longest $name $cts(insertion_limit)]
     }
     if {$skew > $cts(skew_limit)} {
-        lappend misses [format "skew %.3f ns at %s over %.1f" $skew $name $cts(skew_limit)]
+        lappend misses [format "skew %.3f ns at %s over %.2f" $skew $name $cts(skew_limit)]
     }
 }
 

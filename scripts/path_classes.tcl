@@ -74,6 +74,7 @@ foreach memory [lsort [lmap cell [get_cells -filter "ref_name=~RM_*" *] {get_ful
 class "factor read data into the capture flops" [get_cells {u_factor_ram*.u_macro}] [get_cells {u_factor_ram*.u_control.capture*}]
 class "capture flops into the broadcast copies" [get_cells {u_factor_ram*.u_control.capture*}] [get_cells {u_scan.gen_copy*.broadcast*}]
 class "broadcast copies into the first products" [get_cells {u_scan.gen_copy*.broadcast*}] [get_cells {gen_lane*.u_lane.prod_*}]
+class "steering elements into the lanes" [get_cells {u_scan.*prefetch*}] [get_cells {gen_lane*.u_lane.*}]
 class "broadcast copies into the rest of the lanes" [get_cells {u_scan.gen_copy*.broadcast*}] \
     [get_cells -filter "full_name!~gen_lane*.u_lane.prod_*" {gen_lane*.u_lane.*}]
 
