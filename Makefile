@@ -23,6 +23,9 @@ RELEASE_BUILD ?= build/$(DESIGN)
 CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # The bench's own runs take the grade's clock too.
 BENCH_PERIOD ?= +period_ns=$(GRADE_PERIOD_NS)
+# The grade's routed database passes a stage that sizes the drivers still
+# past a limit, as flow/settings.tcl says.
+FINAL_FROM := fix
 # The grade's pins are release 1.1's, so ECO 1 is built first.
 FLOORPLAN_PINS := $(ECO1_DIR)/layout/final.def
 else ifneq ($(LEVEL),$(DESIGN))
@@ -33,6 +36,7 @@ SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 RTL ?= $(sort $(wildcard rtl/*.v))
 SDC_DIR ?= constraints
+FINAL_FROM ?= detail_route
 FLOW_SDC := $(SDC_DIR)/func.sdc
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 # --record after a change that moves the main figures
@@ -86,7 +90,9 @@ $(LAYOUT_DIR)/global_route.sha: $(LAYOUT_DIR)/cts.odb flow/global_route.tcl flow
 	$(refresh_hash)
 $(LAYOUT_DIR)/detail_route.sha: $(LAYOUT_DIR)/global_route.odb flow/detail_route.tcl $(ROUTED_REPAIR) $(FLOW_COMMON) FORCE
 	$(refresh_hash)
-$(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/detail_route.odb flow/final.tcl flow/write_results.tcl $(WIRING_CHECK) $(FLOW_COMMON) FORCE
+$(LAYOUT_DIR)/fix.sha: $(LAYOUT_DIR)/detail_route.odb flow/fix.tcl $(FLOW_COMMON) FORCE
+	$(refresh_hash)
+$(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/$(FINAL_FROM).odb flow/final.tcl flow/write_results.tcl $(WIRING_CHECK) $(FLOW_COMMON) FORCE
 	$(refresh_hash)
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 read_libraries $timing_corners
-read_db $build/detail_route.odb
+read_db $build/$routing(final_from).odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -72,6 +72,7 @@ set routing(limit_margin) 25             ;# percent of the slew and capacitance 
 set routing(antenna_diode) sg13g2_antennanp
 set routing(antenna_margin) 10
 set routing(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set routing(final_from) detail_route    ;# fix, where a stage sizes the drivers that are still past a limit
 
 # POWER GRID
 set grid(rail_width) 0.44
@@ -244,6 +245,7 @@ if {$level eq "kediri_doa_150"} {
     set floorplan(pins_from) build/kediri_doa_eco1/layout/final.def
     set cts(useful_skew) 1
     set cts(skew_limit) 0.55
+    set routing(final_from) fix
 } elseif {$level ne $design} {
     error "no settings for level $level"
 }
