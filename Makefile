@@ -550,3 +550,11 @@ ifeq ($(LEVEL),$(DESIGN))
 %-150: eco1 $(GRADE_DIR)/design.json
 	$(MAKE) LEVEL=$(GRADE) $*
 endif
+
+# RELEASE DEFS
+# The routed DEFs of release 1.0 and release 1.1 must rebuild byte for byte.
+# A missing DEF fails too.
+RELEASE_DEFS := signoff/release_defs.sha256
+.PHONY: release-defs
+release-defs:
+	sha256sum --check --strict $(RELEASE_DEFS)
