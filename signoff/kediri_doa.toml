@@ -1,5 +1,15 @@
-include = ["signoff/kediri_doa.limits.toml", "signoff/faults.toml"]
+include = ["signoff/kediri_doa.limits.toml", "signoff/faults.toml", "signoff/faults_placed.toml",
+           "signoff/faults_model.toml"]
 design = "design.json"
+
+# PLANTED FAULTS
+[vars]
+build = "build/kediri_doa"
+rtl = "rtl"
+make = "make"
+suffix = ""
+skipped_chain = "chain 3 has 1038 flops in the netlist and 1039 in the report"
+long_chain = "chain 0 has 1078 flops, over the 1050 that even chains allow"
 
 [files]
 synth = "build/kediri_doa/synth/kediri_doa.v"
