@@ -551,6 +551,15 @@ ifeq ($(LEVEL),$(DESIGN))
 	$(MAKE) LEVEL=$(GRADE) $*
 endif
 
+# ECO 1 TARGETS
+# make TARGET-eco1 runs a main target in the ECO's own make, as eco1-checks
+# does, without building the ECO first. Targets with rules of their own, such
+# as handoff-eco1, keep them.
+ifeq ($(LEVEL),$(DESIGN))
+%-eco1:
+	$(MAKE) $(ECO1_SETTINGS) $*
+endif
+
 # RELEASE DEFS
 # The routed DEFs of release 1.0 and release 1.1 must rebuild byte for byte.
 # A missing DEF fails too.

@@ -1,5 +1,17 @@
-include = "signoff/kediri_doa.limits.toml"
+include = ["signoff/kediri_doa.limits.toml", "signoff/faults.toml"]
 design = "build/kediri_doa_eco1/design.json"
+
+# PLANTED FAULTS
+# The ECO has no placed or clock-tree stage of its own and leaves the model
+# as it is, so it takes the faults of the routed layout and of the RTL
+# checks. make TARGET-eco1 runs a check in the ECO's own make.
+[vars]
+build = "build/kediri_doa_eco1"
+rtl = "build/kediri_doa_eco1/src/rtl"
+make = "make"
+suffix = "-eco1"
+skipped_chain = "chain 3 has 1045 flops in the netlist and 1046 in the report"
+long_chain = "chain 0 has 1078 flops, over the 1051 that even chains allow"
 
 # The ECO's synthesis netlist is release 1.0's with the change list made in
 # it. The patched RTL's own synthesis maps the lanes' second products anew,
