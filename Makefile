@@ -298,6 +298,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco1-design
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(ECO1_DIR)/signoff_ci
+	$(MAKE) grade-design
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_DIR)/signoff_ci
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
