@@ -199,3 +199,75 @@ What stays unchecked
 - The RTL wrapper rule of the gating check matches wrapper names, not
   module paths, so a name used in several modules (such as
   ``u_root_gate``) is met by any one of them.
+
+ECO 1 and the 150 MHz grade
+---------------------------
+
+Each level's configuration now names its build folder, the folder of the
+RTL that its checks read, its make command and its two chain findings in
+``[vars]``, which sign-off puts into every fault's patch, build, command,
+needs and message. The faults of the routed layout and of the RTL checks
+stand in ``signoff/faults.toml`` and are included by every level. Those of
+the stitched placement and the tree database (``signoff/faults_placed.toml``)
+and of the model (``signoff/faults_model.toml``) are included by release 1.0
+and the grade, since ECO 1 has no placed or clock-tree stage of its own and
+leaves the model as it is. ``make TARGET-eco1`` runs a check in the ECO's
+own make. The two RTL patches still apply to ``rtl/`` with ECO 1's patch on
+top, and the fault's build remakes the patched copy that ECO 1 and the grade
+read.
+
+Release 1.0 caught the same 12 faults with the same messages after the
+change (65 s with ``-j 1``). ECO 1 was built with ``make THREADS=4 final``
+and ``make THREADS=4 eco1 eco1-gds``, and its run caught all 8 of its faults
+in 54 s with ``-j 1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Fault
+     - Check
+     - Message seen
+   * - ``pready_no_reset``
+     - four-state
+     - ``four-state FAIL: 554 of 554 samples unknown (pready)``
+   * - ``scan_link_skipped``
+     - scan-shift
+     - ``scan-shift FAIL: chain 3 has 1045 flops in the netlist and 1046 in
+       the report``
+   * - ``bank_ungated``
+     - gating
+     - ``gating FAIL: 98 flops behind u_intake.u_root_gate.u_cell``
+   * - ``spectrum_enable_held``
+     - sram-enable
+     - ``sram-enable FAIL: 2 of 12 macros enabled beyond busy x 1.02``
+   * - ``lane_gates_held_open``
+     - power-ratios
+     - ``power-ratios FAIL: idle 23.6% of full load (limit 15%); quarter
+       43.0% of full load (limit 40%)``
+   * - ``leaf_clock_delay``
+     - clock tree, routed
+     - ``clock tree misses its limits or its structure: skew 0.738 ns at
+       slow over 0.6``
+   * - ``pin_wrong_side``
+     - floorplan, final
+     - ``port snap_valid is on the bottom edge, not left``
+   * - ``turned_macro``
+     - floorplan, final
+     - ``u_cov_ram0.u_macro is cov0 and stands R180, not R0``
+   * - ``long_scan_chain``
+     - floorplan, final
+     - ``chain 0 has 1078 flops, over the 1051 that even chains allow``
+
+The ECO extends chain 3 to 1,046 flops and puts 7,278 flops on the clk
+chains, so the even-chain ceiling is 1,051 at ECO 1 against 1,050 at
+release 1.0. The power-ratio fault is planted only at a release. It was
+run once at ECO 1 as described under Release fault and caught in 13 min
+40 s, clean run included, with the clean copy at 10.0% idle and 32.8% at a
+quarter rate.
+
+At the grade, the four faults that need no layout (``pready_no_reset``,
+``spectrum_enable_held`` and the two model faults) are caught with the same
+messages. The other eight need the grade's routed and placed layout, which
+was not built for this run, and they end in an error on the missing files.
+The chain findings in the grade's configuration are release 1.1's.
