@@ -180,18 +180,23 @@ The test command, which CI runs, is
 
 It runs `make ci`: sign-off's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks, the `lock`, `design` and `bench` checks of ECO 1 on the
-patched copies, the flow through placement and scan stitching, the
+patched copies and of the 150 MHz grade at 6.666 ns, the flow through
+placement and scan stitching, the
 equivalence proof of that netlist against the RTL, `signoff run --early` on
 the placed DEF, and the floorplan and scan check. `make` rebuilds the layout,
 the GDS with fill, the views and the hand-off folder from the committed
 files into `build/`, and `make signoff` takes a clean checkout to GDS, runs
 the project's own checks and the whole sign-off on release 1.0, and then
 does the same for ECO 1 on release 1.0's database. It passes only when both
-end in SIGNOFF PASS.
+end in SIGNOFF PASS. After it, `make release-defs` compares both routed DEFs
+with the checksums in `signoff/release_defs.sha256`, and fails on any difference
+or a missing DEF.
 
 The project needs the installed sign-off command `signoff` (configuration in
-`signoff/kediri_doa.toml`, `signoff/kediri_doa_eco1.toml` and
-`signoff/faults.toml`, locked limits in `signoff/kediri_doa.limits.toml`,
+`signoff/kediri_doa.toml`, `signoff/kediri_doa_eco1.toml`,
+`signoff/kediri_doa_150.toml` and the planted faults in `signoff/faults*.toml`,
+locked limits in `signoff/kediri_doa.limits.toml` and
+`signoff/kediri_doa_150.limits.toml`,
 open items in `signoff/pending`, which the project's checks delete when it
 is empty, as it is now), the IHP SG13G2 PDK in `$PDK_ROOT`, the layout
 platform in `$FLOW_HOME`, KLayout's Python module for the fill, and the
@@ -215,7 +220,7 @@ pictures`, `doc/ir_vdd.png` and `doc/ir_vss.png` by `make closure`, and
 | `flow/` | one layout script per stage |
 | `scripts/` | the project's own checks, fill, closure reports and the flow's utilities |
 | `tools/` | everything that names a tool of the flow |
-| `signoff/` | sign-off configurations of release 1.0 and ECO 1, planted faults, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1 and the 150 MHz grade, planted faults, locked limits, the release DEFs' checksums and open items |
 | `eco/` | ECO 1's RTL and testbench patches and its added bench run |
 | `doc/` | specification, interface, integration notes, review table, layout and drop pictures |
 | `runs/` | run table and records |
