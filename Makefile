@@ -322,6 +322,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco1-design
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(ECO1_DIR)/signoff_ci
+	$(MAKE) grade-design
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_DIR)/signoff_ci
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -588,3 +590,20 @@ ifeq ($(LEVEL),$(DESIGN))
 %-150: eco1 $(GRADE_DIR)/design.json
 	$(MAKE) LEVEL=$(GRADE) $*
 endif
+
+# ECO 1 TARGETS
+# make TARGET-eco1 runs a main target in the ECO's own make, as eco1-checks
+# does, without building the ECO first. Targets with rules of their own, such
+# as handoff-eco1, keep them.
+ifeq ($(LEVEL),$(DESIGN))
+%-eco1:
+	$(MAKE) $(ECO1_SETTINGS) $*
+endif
+
+# RELEASE DEFS
+# The routed DEFs of release 1.0 and release 1.1 must rebuild byte for byte.
+# A missing DEF fails too.
+RELEASE_DEFS := signoff/release_defs.sha256
+.PHONY: release-defs
+release-defs:
+	sha256sum --check --strict $(RELEASE_DEFS)
