@@ -225,3 +225,60 @@ release 1.0 as well, and the others were fixed in the proposed RTL.
      - The flush request is synchronized inverted, so a core reset alone
        never reads as one.
      - ``reset_apb_ratio``, ``reset_core_ratio``
+
+Speed grade review
+------------------
+
+The 150 MHz grade re-implements release 1.1 at a 6.666 ns core clock in the
+same outline and pins. Its plan was worked through against the budgets at
+6.666 ns, with the 137.5 MHz layouts as the baseline, before the grade was
+built. Three cases were found, and each is covered by a figure of the
+grade's own build ("150 MHz grade", in the run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Retiming one stage of the lane product lengthens the scan period of
+       73 cycles by one, which adds 43 cycles a detection at three lanes.
+       3,222 cycles at 6.666 ns is 21,478 ns, over the 21,276 ns that
+       47,000 detections a second allow. Only 12 cycles are free.
+     - high
+     - The lane schedule and its period stay as they are, and the lanes'
+       paths close by placement, sizing and clock skew. A retime may go
+       only off that schedule (Cholesky, factor copy stage).
+     - the locked goal ``detection_time_ns`` and the bench's
+       ``detection_cycles`` (3,179 at 6.666 ns, 21,191 ns)
+   * - G2
+     - ECO 1's crossing from the bridge's held address into the register
+       file's response had 0.212 ns left of its 7.0 ns bound, in 15 gates
+       that the ECO sized for area. The bound ignores clock latency, so
+       skew cannot help, and at 6.6 ns it would miss by about 0.19 ns.
+     - high
+     - The grade's fresh synthesis and placement size the cone for timing,
+       and both crossing groups are read against 6.6 ns at the first
+       placement. Registering the address in ``clk`` after the
+       synchronized request is the RTL fallback.
+     - the path-class report at the first placement and on the routed
+       layout (``make path-classes-150``), and sign-off's slack with the
+       6.6 ns bound
+   * - G3
+     - The factor data passes the SRAM, the capture flop, the broadcast
+       copy and the lane. Delaying all lane leaves by 0.3 ns leaves the
+       capture-to-copy path open and takes the skew to about 0.59 ns,
+       because the lanes already hold the latest sinks. The SRAM stage has
+       about 0.5 ns for wire and skew at 6.666 ns, not 0.8 ns.
+     - high
+     - Useful skew is budgeted over the whole chain. Only the early leaves
+       of the lanes' first product registers are delayed, each by what
+       splits the slack between the paths into and out of them, the paths
+       that leave the lanes are read before and after, and the
+       clock-tree check holds the grade's skew at 0.55 ns.
+     - the chain and SRAM classes of the path-class report, the useful-skew
+       report of the global-route stage, and ``make clock-tree-final-150``

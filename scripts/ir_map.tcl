@@ -8,8 +8,7 @@ file mkdir $out_dir
 read_libraries typ
 read_db $build/final.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
+read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $build/final.typ.spef
 set block [ord::get_db_block]
