@@ -8,8 +8,8 @@ build = "build/kediri_doa_150"
 rtl = "build/kediri_doa_eco1/src/rtl"
 make = "make LEVEL=kediri_doa_150"
 suffix = ""
-skipped_chain = "chain 3 has 1045 flops in the netlist and 1046 in the report"
-long_chain = "chain 0 has 1078 flops, over the 1051 that even chains allow"
+skipped_chain = "chain 3 has 1039 flops in the netlist and 1040 in the report"
+long_chain = "chain 0 has 1079 flops, over the 1051 that even chains allow"
 
 [files]
 synth = "build/kediri_doa_150/synth/kediri_doa.v"
