@@ -293,8 +293,9 @@ handoff-open: handoff
 # the pending list that the sign-off run reads. make signoff builds release
 # 1.0, ECO 1 on its database and the 150 MHz grade one after another, checks
 # that the two signed-off routed DEFs are unchanged, and then signs off the
-# three levels side by side. It passes only when all three pass.
-SIGNOFF_JOBS ?= 3
+# levels side by side. It passes only when all three pass. Three sign-offs
+# at once ran out of the machine's 48 GB, so two run together by default.
+SIGNOFF_JOBS ?= 2
 signoff-level: gds views check-floorplan check-floorplan-final clock-tree $(LAYOUT_DIR)/final_clock_tree.log
 	$(MAKE) -k four-state scan-shift gating sram-enable power-ratios density; checks=$$?; \
 	$(call signoff_verdict,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),$(BUILD)/signoff.log); verdict=$$?; \
