@@ -20,6 +20,9 @@ Power figures are from "Power on the routed netlist", and the figures seen
 from the SoC's side from "Hand-off views, first look". Both read the layout
 of 001541b.
 
+Release 1.1 and the 150 MHz grade, release 1.2, take the same place in the
+SoC. Their differences are given at the end.
+
 Abstract
 --------
 
@@ -786,3 +789,81 @@ Software sees three changes, which the interface description gives
 These hold at any pclk up to 50 MHz. The APB timing budgets, clocks,
 supply, test and BIST are as for release 1.0. ``make handoff-eco1``
 collects the ECO's views into ``build/kediri_doa_eco1/handoff/``.
+
+Release 1.2 (150 MHz grade)
+---------------------------
+
+Release 1.2 is a second product beside release 1.1: the same function,
+implemented anew for a 6.666 ns ``clk`` ("150 MHz grade", in the run
+records). It drops into release 1.1's place in the SoC floorplan without a
+change:
+
+- The die, the outline, the 224 signal pins with their order, layers and
+  shapes, and the six TopMetal1 landing pads of each rail are release
+  1.1's. ``make abstract-150`` compares the two LEF abstracts and finds them
+  equal in outline and in all 226 pins, and sign-off's frozen table holds
+  ports, pins, pin order and outline to release 1.1's routed DEF. The
+  obstructions and the antenna figures of the pins differ, because the
+  cells and wires inside are new.
+- Software sees release 1.1's register map and reset behaviour.
+- The APB, snapshot and result budgets keep their absolute delays, the test
+  ports take 40% of the new period (2.666 ns), and ``pclk`` stays at 20 ns.
+
+What changes is timing, the tree and power. ``make handoff-150`` collects
+the grade's views into ``build/kediri_doa_150/handoff/``, with its own SDC
+files from ``constraints/kediri_doa_150/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Source
+   * - ``clk`` period
+     - 7.272 ns
+     - 6.666 ns
+     - constraints
+   * - Crossing bound
+     - 7.0 ns
+     - 6.6 ns
+     - constraints
+   * - Insertion delay, slow, typ, fast
+     - 2.367, 1.489, 1.000 ns
+     - 2.539, 1.620, 1.102 ns
+     - clock-tree check, routed
+   * - Skew, slow, typ, fast
+     - 0.279, 0.188, 0.140 ns
+     - 0.510, 0.324, 0.225 ns
+     - clock-tree check, routed
+   * - ``clk`` latency in the views, slow and fast
+     - 2.050 to 2.398, 0.841 to 1.019 ns
+     - 2.028 to 2.545, 0.878 to 1.105 ns
+     - empty top (``make handoff-open-150``)
+   * - Full-load power, sign-off
+     - 57.2 mW
+     - 62.8 mW
+     - sign-off ``power``
+   * - Full-load cell power, typical
+     - 45.4 mW
+     - 49.9 mW
+     - ``make power-ratios``
+   * - Static drop, full load
+     - 0.55%
+     - 0.60%
+     - sign-off ``ir``
+
+The skew is larger because 88 of the lanes' first product registers sit
+behind useful-skew buffers of 0.13 to 0.34 ns. The latest sink is one of
+them, and the check of the routed tree holds skew under 0.55 ns. The CFAR
+block's and the point-cloud buffer's flops must still be balanced to the
+block's insertion delay, now about 2.29 ns at the slow corner (the middle of
+2.028 and 2.545 ns). In the empty top with that balance, every interface
+kept a positive slack at both corners. The tightest were ``res_ready`` in,
+at +0.52 ns of setup at the slow corner, and ``res_data`` out, at +0.13 ns
+of hold at the fast corner.
+
+Power scales with the clock: full load is about 10% higher, and the idle
+and quarter-rate runs stay at 10.1% and 32.9% of it. The supply figures
+above scale with it, and the drop stays far inside its limit.

@@ -267,7 +267,36 @@ run once at ECO 1 as described under Release fault and caught in 13 min
 quarter rate.
 
 At the grade, the four faults that need no layout (``pready_no_reset``,
-``spectrum_enable_held`` and the two model faults) are caught with the same
-messages. The other eight need the grade's routed and placed layout, which
-was not built for this run, and they end in an error on the missing files.
-The chain findings in the grade's configuration are release 1.1's.
+``spectrum_enable_held`` and the two model faults) were caught first with
+the same messages, while the grade's layout was not built yet. On the
+grade's routed build, ``signoff run signoff/kediri_doa_150.toml --only
+faults`` caught all 12 in 35 s. The first such run found three chain
+messages off, because the grade's chains are its own (chain 3 of 1,040
+flops, and the long-chain fault takes chain 0 to 1,079), so the grade's
+[vars] now carry its chain findings. The messages that differ from ECO 1's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Fault
+     - Check
+     - Message seen at the grade
+   * - ``scan_link_skipped``
+     - scan-shift
+     - ``scan-shift FAIL: chain 3 has 1039 flops in the netlist and 1040 in
+       the report``
+   * - ``leaf_clock_delay``
+     - clock tree, routed
+     - ``clock tree misses its limits or its structure: skew 0.781 ns at
+       slow over 0.55``
+   * - ``leaf_clock_delay_placed``
+     - clock tree, placed
+     - ``clock tree misses its limits or its structure: skew 0.766 ns at
+       slow over 0.55``
+   * - ``long_scan_chain``, ``long_scan_chain_placed``
+     - floorplan, final and placed
+     - ``chain 0 has 1079 flops, over the 1051 that even chains allow``
+
+The power-ratio fault is planted only at a release, and the grade's
+release run caught it (``runs/release.rst``).

@@ -1,6 +1,34 @@
 Releases
 ========
 
+Release 1.2, the 150 MHz grade
+------------------------------
+
+After ``make signoff-150 SIGNOFF_FLAGS=--record`` on the fresh clone of
+4b32162 ("Three levels from one checkout"), we ran ``signoff run
+signoff/kediri_doa_150.toml --release --out`` on the same build, with its
+reports in a folder of their own. It took 25 minutes.
+
+.. code-block:: text
+
+    PASS  slack        63 of 63 items passed, 178 s
+    PASS  frozen       4 of 4 items passed, 328 s
+    PASS  rtl          7 of 7 items passed, 794 s
+    PASS  drc          3 of 3 items passed, 1137 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 361 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS kediri_doa_150: 32 passed; not applicable: rebuilt, levels
+
+Release 1.2 is the 150 MHz grade, signed off at the content of 4b32162.
+Every check passed, the frozen table held release 1.1's ports, pins, pin
+order and outline, and the 27 recorded figures held within 2% of the
+sign-off run. The release-only fault, the three lanes' gates held open,
+was caught with ``power-ratios FAIL: idle 23.6% of full load (limit 15%);
+quarter 43.0% of full load (limit 40%)``. The main and extra DRC rules had
+run clean in the sign-off run before it.
+
 Release 1.1, release 1.0 plus ECO 1
 -----------------------------------
 

@@ -161,3 +161,23 @@ the synthesized count.
      - 1,688,877
      - 43,430
      - ``release.rst``
+   * - 150 MHz grade, first route, no useful skew
+     - final (flow)
+     - +0.14 (flow)
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 1,692,165
+     - 43,667
+     - ``grade150.rst``
+   * - 150 MHz grade, useful skew and last sizing (4b32162)
+     - sign-off (PASS)
+     - +0.238 (sign-off)
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 1,692,166
+     - 43,667
+     - ``grade150.rst``, ``signoff.rst``

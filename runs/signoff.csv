@@ -23,6 +23,31 @@ kediri_doa,setup_slack_ns,0.506664
 kediri_doa,synth_cells,43407
 kediri_doa,timed_endpoints,56755
 kediri_doa,wire_length_um,3.34585e+06
+kediri_doa_150,bench_detection_cycles,3179
+kediri_doa_150,bench_full_load_end_ns,642856
+kediri_doa_150,bench_full_load_start_ns,324987
+kediri_doa_150,bench_idle_end_ns,421688
+kediri_doa_150,bench_idle_start_ns,288374
+kediri_doa_150,bench_lanes,3
+kediri_doa_150,bench_latency_cycles,5510
+kediri_doa_150,bench_mbist_cycles,2572
+kediri_doa_150,bench_quarter_end_ns,707640
+kediri_doa_150,bench_quarter_start_ns,368580
+kediri_doa_150,cell_area_um2,966134
+kediri_doa_150,core_area_um2,3.24874e+06
+kediri_doa_150,detection_time_ns,21191.2
+kediri_doa_150,die_area_um2,3.42768e+06
+kediri_doa_150,excepted_endpoints,7514
+kediri_doa_150,exceptions,43
+kediri_doa_150,hold_slack_ns,0.08182
+kediri_doa_150,lane_detection_cycles,2384.25
+kediri_doa_150,max_delays_ns,6.6
+kediri_doa_150,period_ns,6.666
+kediri_doa_150,power_mw,62.8031
+kediri_doa_150,setup_slack_ns,0.238249
+kediri_doa_150,synth_cells,43667
+kediri_doa_150,timed_endpoints,56818
+kediri_doa_150,wire_length_um,3.42389e+06
 kediri_doa_eco1,bench_detection_cycles,3179
 kediri_doa_eco1,bench_full_load_end_ns,715092
 kediri_doa_eco1,bench_full_load_start_ns,368327

@@ -1,6 +1,53 @@
 Sign-off
 ========
 
+Three levels from one checkout: release 1.0, ECO 1 and the 150 MHz grade
+------------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` now builds release 1.0, ECO 1 on its
+database and the 150 MHz grade one after another, checks the two released
+routed DEFs against ``signoff/release_defs.sha256``, and then signs off the
+levels side by side. We ran it on a fresh clone of 4b32162 with an empty
+HOME, with three sign-offs at once. The builds and the DEF check took about
+18 minutes, and every routed DEF came out as in the working build:
+
+.. code-block:: text
+
+    build/kediri_doa/layout/final.def: OK
+    build/kediri_doa_eco1/layout/final.def: OK
+
+Release 1.0 and ECO 1 ended as before, the ECO now with its eight planted
+faults caught:
+
+.. code-block:: text
+
+    SIGNOFF PASS kediri_doa: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS kediri_doa_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+Their figures did not move (release 1.0: +0.507 ns, +0.090 ns, 6.56 mV,
+57.2 mW, 53,940 placed cells; ECO 1: +0.212 ns, +0.090 ns, 6.60 mV,
+57.2 mW, 54,008), and their recorded rows are unchanged. The grade's
+sign-off ran out of memory with the other two beside it. The kernel killed
+its main process after its routing check (999 s), and the make target
+failed, as it must, after the other two had passed. The whole run took 93
+minutes. ``SIGNOFF_JOBS`` now defaults to 2. We then ran ``make
+signoff-150 SIGNOFF_FLAGS=--record`` on the same build, alone, in 38
+minutes. It ran the grade's project checks again, all passing, and then:
+
+.. code-block:: text
+
+    PASS  slack        63 of 63 items passed, 168 s
+    PASS  frozen       4 of 4 items passed, 310 s
+    PASS  drc          3 of 3 items passed, 2202 s
+    PASS  faults       12 of 12 items passed, 33 s
+    SIGNOFF PASS kediri_doa_150: 31 passed; not applicable: rebuilt, levels, record
+
+The grade's figures are setup +0.238 ns, hold +0.082 ns, a drop of 0.60%
+(7.16 mV), 62.8 mW at full load, 43,667 cells after synthesis and 54,444
+placed, with no router violation and no DRC marker. ``runs/signoff.csv``
+took the grade's 25 rows, and the rows of the other two levels did not
+change ("150 MHz grade", in the run records).
+
 ECO 1 signed off, both levels from one checkout
 -----------------------------------------------
 

@@ -7,7 +7,8 @@ the forward-backward smoothed 8x8 covariance with diagonal loading, factors
 it, scans 256 angle bins on three parallel lanes and returns up to four
 peaks. The block is flat, with 12 SRAM macros and 43,407 standard cells
 after synthesis (53,940 placed with scan, clock tree and repair).
-Software sets it up over APB.
+Software sets it up over APB. A 150 MHz grade of the same engine, release
+1.2, drops into the same place in the SoC.
 
 ![Routed layout](doc/routed.png)
 
@@ -86,6 +87,58 @@ after a core reset and at power-on, the flush after an APB reset, and
 PSLVERR for a response that a core reset cuts short (`doc/interface.rst`,
 `doc/integration.rst`).
 
+## Release 1.2: the 150 MHz grade
+
+Release 1.2 is release 1.1's function implemented anew at a 6.666 ns core
+clock, as a second product beside the 137.5 MHz one, in the same die,
+outline, pins and supply pads. At 3,179 cycles a detection it gives 47,190
+detections a second. `make LEVEL=kediri_doa_150` runs the main rules for it
+in `build/kediri_doa_150/`, with its own constraints in
+`constraints/kediri_doa_150/`, the cell Liberty that sign-off reads, useful
+skew on the lanes' early leaves and a last sizing stage on the routed
+database (`runs/grade150.rst`). No RTL change was needed. Its sign-off
+configuration is `signoff/kediri_doa_150.toml`, with its own locked limits.
+
+The figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean
+clone with the content of commit 4b32162, whose grade sign-off ran out of
+memory beside the other two levels and was run again alone on the same
+build with `make signoff-150 SIGNOFF_FLAGS=--record` (`runs/signoff.rst`,
+"Three levels from one checkout"). The project's own figures come from
+the same build.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Detection time, detection cycles x 6.666 ns | at most 21,276 ns | 3,179 x 6.666 = 21,191 ns | bench `workload`, sign-off `goals` | met |
+| Latency, last beat to result, engine idle | at most 6,500 cycles | 5,510 | bench `latency` | met |
+| Lane rate, cycles per detection x lanes / 4 | at most 2,925 | 2,384 | bench `workload` | met |
+| Setup slack, every mode and corner, extracted | at least 0 | +0.238 ns | sign-off `slack` | met |
+| Hold slack, every mode and corner, extracted | at least 0 | +0.082 ns | sign-off `slack` | met |
+| Crossings, bounded by one core period | at most 6.6 ns | +1.96 ns left of 6.6 ns | sign-off `slack` | met |
+| Clock insertion delay, clk, SRAM pins included | at most 3.0 ns | 2.539 ns slow, 1.620 typ, 1.102 fast | `make clock-tree-final-150` | met |
+| Clock skew, clk | at most 0.6 ns, held at 0.55 ns | 0.510 ns slow, 0.324 typ, 0.225 fast | `make clock-tree-final-150` | met |
+| Static IR drop at full-load power | at most 1.6% | 0.60% (7.16 mV); 0.65% on the project's own map | sign-off `ir`; `make closure-150` | met |
+| Idle standard-cell power | at most 15% of full load | 10.1% | `make power-ratios-150` | met |
+| Quarter-rate standard-cell power | at most 40% of full load | 32.9% | `make power-ratios-150` | met |
+| Flops behind clock gates | at least 92% | 97.52% (7,187 of 7,370) | `make gating-150` | met |
+| SRAM enabled cycles, quarter rate | busy cycles + 2% | at most 0.86 of busy (factor banks) | `make sram-enable-150` | met |
+| Die area (locked goal) | 3,427,000 to 3,428,500 um2 | 3,427,677 um2 | sign-off `goals` | met |
+| Pins, pin order, outline and supply pads | release 1.1's | equal | sign-off `frozen`; `make abstract-150` | met |
+| Cells after synthesis (locked ceiling) | at most 66,000 | 43,667 (54,444 placed) | sign-off `size` | met |
+| DRC, LVS, antennas, routing | clean | 0 DRC markers with the main and extra rules, fill included; 0 router violations; LVS and antennas clean | sign-off `drc`, `lvs`, `antenna`, `routing` | met |
+| Planted faults of the project's checks | every one caught | 12 of 12, and 13 of 13 at release | sign-off `faults` | met |
+| Release DEFs of 1.0 and 1.1 | byte for byte | both equal | `make release-defs` in the same run | met |
+
+Sign-off verdict: SIGNOFF PASS, 31 checks passed, and every project check
+passed on the same build: four-state, scan shift over the eight chains,
+gating, SRAM enables, the power ratios, the clock tree, the floorplan and
+density. `signoff run --release` on that build ended SIGNOFF PASS with 32
+checks, the release-only planted fault and the 2% hold on the 27 recorded
+figures included (`runs/release.rst`). Release 1.2 is signed off at the
+content of 4b32162. Full-load power is 62.8 mW at sign-off against 57.2 mW
+for release 1.1 at 137.5 MHz. `doc/integration.rst` says what the SoC sees
+of it: the same pins and abstract, new timing views, a later and wider
+clock tree and more power.
+
 ## Hand-off
 
 `make handoff` collects the hand-off views into `build/kediri_doa/handoff/`
@@ -94,7 +147,9 @@ fill, the netlist, SPEF and Liberty for the slow, typical and fast corners,
 the LEF abstract, the SDC of each mode and the full-load, quarter-rate and
 idle power reports. `make handoff-open` opens them once as the SoC would
 (`runs/handoff.rst`). `make handoff-eco1` and `make handoff-open-eco1` do
-the same for release 1.1 in `build/kediri_doa_eco1/handoff/`. `doc/integration.rst` gives chip integration what it
+the same for release 1.1 in `build/kediri_doa_eco1/handoff/`, and
+`make handoff-150` and `make handoff-open-150` for release 1.2 in
+`build/kediri_doa_150/handoff/`. `doc/integration.rst` gives chip integration what it
 needs to place, power, clock, time and test the block, and
 `doc/interface.rst` the ports and registers.
 
@@ -126,6 +181,12 @@ Closed:
 - Release 1.0, signed off at the content of c2ffc69 (`runs/release.rst`).
 - ECO 1 on release 1.0's routed database and release 1.1, signed off at the
   content of 97d5f00 (`runs/eco1.rst`, `runs/release.rst`).
+- The 150 MHz grade and release 1.2, signed off at the content of 4b32162
+  (`runs/grade150.rst`, `runs/release.rst`). Its flow times with the
+  Liberty and layer resistances that sign-off reads, and useful skew delays
+  the lanes' early leaves.
+- ECO 1's configuration includes the project's planted faults that apply to
+  its layout, and all 8 are caught (`runs/faults.rst`).
 
 Open, or not checked:
 
@@ -139,14 +200,17 @@ Open, or not checked:
   grounded, the worst setup path loses 0.148 ns in the flow's extraction,
   which sign-off's margin of +0.507 ns covers. Floating fill was not
   extracted.
-- The flow reads the worst setup path 0.35 ns below sign-off, because it
-  takes the kit's cell Liberty, whose pin capacitances are ranges, where
-  sign-off takes the platform's. Its drop map reads 0.88% against 0.55%,
-  because the database carries the placement RC script's layer resistances.
-  Both were traced (`runs/closure.rst`, "Correlation with sign-off") and
-  neither setting was changed for release 1.0.
-- The lanes' first multiplier stage is the worst setup path, with 0.3 ns of
-  clock skew against it. Useful skew on the lane leaves was not tried.
+- In releases 1.0 and 1.1 the flow reads the worst setup path 0.35 ns below
+  sign-off, because it takes the kit's cell Liberty, whose pin capacitances
+  are ranges, where sign-off takes the platform's. Its drop map reads 0.88%
+  against 0.55%, because the database carries the placement RC script's
+  layer resistances. Both were traced (`runs/closure.rst`, "Correlation
+  with sign-off"), and neither setting was changed for those releases. The
+  150 MHz grade reads sign-off's Liberty and the LEF's resistances, and
+  there the flow is within 0.09 ns and 0.05 percentage point of sign-off.
+- In releases 1.0 and 1.1 the lanes' first multiplier stage is the worst
+  setup path, with 0.3 ns of clock skew against it. Useful skew was tried
+  on the 150 MHz grade only.
 - The block has 43,407 cells against the 33,000 of the plan, because a lane
   came to 7,194 cells (`runs/first_synthesis.rst`).
 - The D-saturated flag is set in most strong scenes (y clips at about 20 dB
@@ -171,6 +235,16 @@ Open, or not checked:
   address into the register file's response, with 0.21 ns left of its 7 ns
   bound at sign-off against 1.65 ns before. Its new part is nine cells
   that synthesis sized for area (`runs/eco1.rst`).
+- At the 150 MHz grade, the useful-skew step judges its leaves on the
+  global route's estimates, and its routed effect was read afterwards, not
+  predicted. The grade's RTL fallbacks (Cholesky operand select, factor
+  copy stage, registered crossing address) were not needed and were not
+  written. The bench's watchdog margins at 6.666 ns were estimated from the
+  runs' end times only (27 to 56% of each limit).
+- At the grade too, the fill's coupling is bounded, not extracted: with
+  every fill shape grounded, the worst setup path goes from +0.148 to
+  +0.098 ns in the flow's extraction (`make closure-150`). Power is at the
+  typical corner only, as for the other levels.
 
 ## Use
 
@@ -185,12 +259,17 @@ placement and scan stitching, the
 equivalence proof of that netlist against the RTL, `signoff run --early` on
 the placed DEF, and the floorplan and scan check. `make` rebuilds the layout,
 the GDS with fill, the views and the hand-off folder from the committed
-files into `build/`, and `make signoff` takes a clean checkout to GDS, runs
-the project's own checks and the whole sign-off on release 1.0, and then
-does the same for ECO 1 on release 1.0's database. It passes only when both
-end in SIGNOFF PASS. After it, `make release-defs` compares both routed DEFs
-with the checksums in `signoff/release_defs.sha256`, and fails on any difference
-or a missing DEF.
+files into `build/`. `make signoff` takes a clean checkout to GDS for
+release 1.0, ECO 1 on release 1.0's database and the 150 MHz grade, one
+after another. `make release-defs` then compares the routed DEFs of release
+1.0 and 1.1 with the checksums in `signoff/release_defs.sha256`, and fails
+on any difference or a missing DEF. Last, the project's own checks and the
+whole sign-off run for the levels side by side, two at a time by default
+(`SIGNOFF_JOBS`), since three at once ran out of memory. It passes only when all three end in SIGNOFF PASS. Each level has
+its own target as well: `make signoff-10`, `make signoff-eco1` and `make
+signoff-150`. `make TARGET-150` runs any main target for the grade after
+building release 1.0 and ECO 1, and `make LEVEL=kediri_doa_150 TARGET` runs
+it on what is built.
 
 The project needs the installed sign-off command `signoff` (configuration in
 `signoff/kediri_doa.toml`, `signoff/kediri_doa_eco1.toml`,
@@ -204,9 +283,12 @@ tools listed in `tools/README.rst`, which also says which tool runs each
 step.
 
 Generated files are committed with their generators: `tests/cases/` by
-`model/gen_cases.py`, `doc/placed.png` and `doc/routed.png` by `make
-pictures`, `doc/ir_vdd.png` and `doc/ir_vss.png` by `make closure`, and
-`runs/signoff.csv` by `make signoff SIGNOFF_FLAGS=--record`.
+`model/gen_cases.py`, `constraints/kediri_doa_150/` by
+`scripts/grade_constraints.py` (`make constraints-150`), `doc/placed.png`
+and `doc/routed.png` by `make pictures`, `doc/placed_150.png` and
+`doc/routed_150.png` by `make pictures-150`, `doc/ir_vdd.png` and
+`doc/ir_vss.png` by `make closure`, and `runs/signoff.csv` by `make signoff
+SIGNOFF_FLAGS=--record`.
 
 ## Layout
 
@@ -216,8 +298,8 @@ pictures`, `doc/ir_vdd.png` and `doc/ir_vss.png` by `make closure`, and
 | `tb/` | self-checking testbench |
 | `tests/` | generated cases, the testbenches of the project's own checks, and planted faults |
 | `model/` | bit-exact model, floating reference and case generator |
-| `constraints/` | SDC for the func, shift and mbist modes |
-| `flow/` | one layout script per stage |
+| `constraints/` | SDC for the func, shift and mbist modes, and the 150 MHz grade's in `kediri_doa_150/` |
+| `flow/` | one layout script per stage, with the settings of each level |
 | `scripts/` | the project's own checks, fill, closure reports and the flow's utilities |
 | `tools/` | everything that names a tool of the flow |
 | `signoff/` | sign-off configurations of release 1.0, ECO 1 and the 150 MHz grade, planted faults, locked limits, the release DEFs' checksums and open items |
