@@ -803,8 +803,8 @@ change:
   1.1's. ``make abstract-150`` compares the two LEF abstracts and finds them
   equal in outline and in all 226 pins, and sign-off's frozen table holds
   ports, pins, pin order and outline to release 1.1's routed DEF. The
-  obstructions and the antenna figures of the pins differ, because the
-  cells and wires inside are new.
+  obstructions are the same as well, and the LEF differs only in the
+  antenna figures of its pins, because the wires inside are new.
 - Software sees release 1.1's register map and reset behaviour.
 - The APB, snapshot and result budgets keep their absolute delays, the test
   ports take 40% of the new period (2.666 ns), and ``pclk`` stays at 20 ns.
