@@ -364,6 +364,10 @@ minutes:
     PASS  faults       12 of 12 items passed, 33 s
     SIGNOFF PASS kediri_doa_150: 31 passed; not applicable: rebuilt, levels, record
 
+A later ``make signoff`` on a clean clone of e2f370d, two levels at a time,
+passed for all three levels with the same DEFs and every recorded figure
+within 2% ("Three levels from one checkout, two at a time").
+
 The frozen table held ports, pins, pin order and outline to release 1.1's
 routed DEF, and the goals were met: a detection time of 21,191 ns (at most
 21,276), 2,384 lane cycles (at most 2,925), a latency of 5,510 cycles (at

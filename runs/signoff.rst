@@ -1,6 +1,28 @@
 Sign-off
 ========
 
+Three levels from one checkout, two at a time
+---------------------------------------------
+
+With ``SIGNOFF_JOBS`` at its new default of 2, we ran ``make signoff`` on a
+fresh clone of e2f370d with an empty HOME, without ``--record``, so that each
+level's ``record`` check compared its figures with ``runs/signoff.csv``. The
+build inputs are those of 4b32162. Release 1.0 and the grade were signed off
+side by side and ECO 1 after them, and the make target passed in 130
+minutes:
+
+.. code-block:: text
+
+    build/kediri_doa/layout/final.def: OK
+    build/kediri_doa_eco1/layout/final.def: OK
+    SIGNOFF PASS kediri_doa: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS kediri_doa_150: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS kediri_doa_eco1: 32 passed; not applicable: rebuilt, levels
+
+Every recorded figure held within 2% (27 of 27 for release 1.0 and the
+grade, 26 of 26 for ECO 1), every project check passed on all three
+layouts, and the grade's routed DEF was the same as in the run below.
+
 Three levels from one checkout: release 1.0, ECO 1 and the 150 MHz grade
 ------------------------------------------------------------------------
 

@@ -104,7 +104,9 @@ clone with the content of commit 4b32162, whose grade sign-off ran out of
 memory beside the other two levels and was run again alone on the same
 build with `make signoff-150 SIGNOFF_FLAGS=--record` (`runs/signoff.rst`,
 "Three levels from one checkout"). The project's own figures come from
-the same build.
+the same build. A later `make signoff` on a clean clone of e2f370d, with
+two sign-offs at a time and the same build inputs, passed for all three
+levels with every recorded figure within 2%.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
