@@ -3,9 +3,13 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set stage $::env(STAGE)
 set activity_file $::env(ACTIVITY)
 set report $::env(REPORT)
+set corner_name [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "typ"}]
+if {![info exists corner($corner_name)]} {
+    error "no corner $corner_name, only [array names corner]"
+}
 
-# LIBRARIES AT THE TYPICAL CORNER
-read_libraries typ
+# LIBRARIES AT THE CORNER
+read_libraries $corner_name
 
 # LAYOUT AND PARASITICS
 if {[file exists $build/$stage.odb]} {
@@ -22,9 +26,9 @@ if {$stage ni {floorplan scan_swap power_grid global_place scan_stitch detail_pl
 }
 
 # The routed layout keeps an extraction scaled for each corner beside the
-# nominal one, and the typical one is taken when it is there.
+# nominal one, and the corner's own is taken when it is there.
 set spef ""
-foreach candidate [list $build/$stage.typ.spef $build/$stage.spef] {
+foreach candidate [list $build/$stage.$corner_name.spef $build/$stage.spef] {
     if {$spef eq "" && [file exists $candidate]} { set spef $candidate }
 }
 if {$spef ne ""} {
@@ -94,11 +98,11 @@ if {$share < 95.0} {
 
 # REPORT
 set out [open $report w]
-puts $out "design $design, netlist $stage, corner [lindex $corner(typ) 0]"
+puts $out "design $design, netlist $stage, corner [lindex $corner($corner_name) 0]"
 puts $out "parasitics $parasitics"
 puts $out "activity $activity_file, window $::env(WINDOW) ns, [format %.0f $cycles] clk cycles"
 puts $out "activity from simulation on $annotated of $total_pins cell pins ([format %.1f $share]%)"
 puts $out ""
 close $out
-report_power -corner typ -digits 4 >> $report
+report_power -corner $corner_name -digits 4 >> $report
 report_activity_annotation >> $report
