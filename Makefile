@@ -1,10 +1,13 @@
 DESIGN := kediri_doa
 GRADE := $(DESIGN)_150
+LP := $(DESIGN)_lp
 
 # LEVELS
 # Release 1.0 is built by default. LEVEL=kediri_doa_150 builds the 150 MHz
 # grade of release 1.1's function with the same rules in a folder of its own,
 # with its own constraints and the cell Liberty that sign-off reads.
+# LEVEL=kediri_doa_lp builds the low-power base the same way, at release
+# 1.0's clocks, from release 1.1's RTL with the power patch on top.
 LEVEL ?= $(DESIGN)
 export LEVEL
 GRADE_PERIOD_NS := 6.666
@@ -12,6 +15,10 @@ ECO1_DIR ?= build/$(DESIGN)_eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.v)))
 ECO1_BENCH := $(ECO1_SRC)/tb/$(DESIGN)_tb.sv
+LP_DIR := build/$(LP)
+LP_SRC := $(LP_DIR)/src
+LP_RTL := $(addprefix $(LP_SRC)/,$(sort $(wildcard rtl/*.v)))
+LP_BENCH := $(LP_SRC)/tb/$(DESIGN)_tb.sv
 ifeq ($(LEVEL),$(GRADE))
 BUILD ?= build/$(GRADE)
 RTL ?= $(ECO1_RTL)
@@ -28,8 +35,20 @@ BENCH_PERIOD ?= +period_ns=$(GRADE_PERIOD_NS)
 FINAL_FROM := fix
 # The grade's pins are release 1.1's, so ECO 1 is built first.
 FLOORPLAN_PINS := $(ECO1_DIR)/layout/final.def
+else ifeq ($(LEVEL),$(LP))
+BUILD ?= $(LP_DIR)
+RTL ?= $(LP_RTL)
+BENCH ?= $(LP_BENCH)
+SDC_DIR ?= constraints/$(LP)
+SIGNOFF_CONFIG ?= signoff/$(LP).toml
+PENDING_KEY ?= $(LP)
+RELEASE_BUILD ?= build/$(DESIGN)
+CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FINAL_FROM := fix
+FLOORPLAN_PINS := $(ECO1_DIR)/layout/final.def
+LEVEL_SETTINGS := flow/settings_lp.tcl
 else ifneq ($(LEVEL),$(DESIGN))
-$(error LEVEL is $(DESIGN) or $(GRADE), not $(LEVEL))
+$(error LEVEL is $(DESIGN), $(GRADE) or $(LP), not $(LEVEL))
 endif
 BUILD ?= build/$(DESIGN)
 SYNTH_DIR := $(BUILD)/synth
@@ -71,7 +90,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # LAYOUT
 # Each stage reads the database of the one before and writes its own.
-FLOW_COMMON := flow/settings.tcl $(FLOW_SDC) tools/tools.mk
+FLOW_COMMON := flow/settings.tcl $(FLOW_SDC) tools/tools.mk $(LEVEL_SETTINGS)
 $(LAYOUT_DIR)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl $(FLOORPLAN_PINS) $(FLOW_COMMON) FORCE
 	$(refresh_hash)
 $(LAYOUT_DIR)/scan_swap.sha: $(LAYOUT_DIR)/floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
@@ -253,6 +272,64 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif scripts/power_report.tcl flow/settings.t
 power-ratios: $(POWER_DIR)/full_load.rpt $(POWER_DIR)/quarter.rpt $(POWER_DIR)/idle.rpt
 	python3 scripts/power_ratios.py --key $(PENDING_KEY)_power_ratios $(POWER_STAGE) $^
 
+.PHONY: power-corners power-recovery
+
+# POWER AT THE TIMING CORNERS
+# The same three runs at the slow and fast corners, each with that corner's
+# Liberty and extraction.
+define power_at_corner
+CORNER=$(1) STAGE=$(POWER_STAGE) ACTIVITY=$< SCOPE=$(POWER_TOP)/bench/dut REPORT=$@.new WINDOW="$$(cat $(POWER_DIR)/$*.window)" \
+	$(call layout,scripts/power_report.tcl,$(POWER_DIR)/$*.$(1).log,$(POWER_NETLIST))
+@mv $@.new $@
+endef
+$(POWER_DIR)/%.slow.rpt: $(POWER_DIR)/%.saif scripts/power_report.tcl flow/settings.tcl $(FLOW_SDC)
+	$(call power_at_corner,slow)
+$(POWER_DIR)/%.fast.rpt: $(POWER_DIR)/%.saif scripts/power_report.tcl flow/settings.tcl $(FLOW_SDC)
+	$(call power_at_corner,fast)
+power-corners: $(foreach run,full_load quarter idle,$(POWER_DIR)/$(run).slow.rpt $(POWER_DIR)/$(run).fast.rpt)
+
+# POWER RECOVERY
+# Where the routed design's power goes and what each lever would save. The
+# breakdown joins the clock cells with sign-off's power by instance, from the
+# sign-off run that SIGNOFF_RUN names.
+RECOVERY_DIR := $(BUILD)/power_recovery
+TYP_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SIGNOFF_RUN ?=
+
+$(RECOVERY_DIR)/clock_tree.tsv: $(LAYOUT_DIR)/final.odb scripts/clock_tree_power.tcl flow/settings.tcl $(FLOW_SDC)
+	@mkdir -p $(@D)
+	STAGE=final LISTING=$@.new $(call layout,scripts/clock_tree_power.tcl,$(RECOVERY_DIR)/clock_tree.log,)
+	@mv $@.new $@
+
+$(RECOVERY_DIR)/gate_activity_groups.svh: $(LAYOUT_DIR)/final.v scripts/gate_activity.py scripts/gate_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/gate_activity.py groups --netlist $< --liberty $(TYP_LIBERTY) \
+		--register '^u_scan\.(tag|tag_saturated|fact_bank|spec_bank)$$' --out $@
+
+$(RECOVERY_DIR)/gate_activity.log: $(RECOVERY_DIR)/gate_activity_groups.svh $(POWER_DIR)/full_load.window $(RTL) $(BENCH) tests/gate_activity_top.sv
+	set -- $$(cat $(POWER_DIR)/full_load.window); \
+	$(call simulate,gate_activity_top,$(RTL) $(BENCH) tests/gate_activity_top.sv +incdir+$(RECOVERY_DIR),+test=workload +count_from_ns=$$1 +count_to_ns=$$2 $(BENCH_PERIOD),$@.new)
+	python3 scripts/gate_activity.py table $@.new > $(RECOVERY_DIR)/gate_activity.txt
+	@mv $@.new $@
+
+$(RECOVERY_DIR)/breakdown.txt: $(RECOVERY_DIR)/clock_tree.tsv $(RECOVERY_DIR)/gate_activity.log scripts/power_breakdown.py
+	@test -n "$(SIGNOFF_RUN)" || { echo "SIGNOFF_RUN must name the folder of a sign-off run"; exit 1; }
+	python3 scripts/power_breakdown.py --clock-tree $< --instances $(SIGNOFF_RUN)/power/instances.tsv \
+		--report $(SIGNOFF_RUN)/report.json --netlist $(LAYOUT_DIR)/final.v --liberty $(TYP_LIBERTY) \
+		--gate-activity $(RECOVERY_DIR)/gate_activity.log > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+# levers.RUN.CORNER.txt
+$(RECOVERY_DIR)/levers.%.txt: $(RECOVERY_DIR)/clock_tree.tsv $(RECOVERY_DIR)/gate_activity.log \
+		$(POWER_DIR)/full_load.saif $(POWER_DIR)/idle.saif scripts/power_whatif.tcl scripts/power_report.tcl
+	CORNER=$(subst .,,$(suffix $*)) WHATIF=$@.new CLOCK_TREE=$< GATE_ACTIVITY=$(RECOVERY_DIR)/gate_activity.log \
+	STAGE=final ACTIVITY=$(POWER_DIR)/$(basename $*).saif SCOPE=$(POWER_TOP)/bench/dut REPORT=$(RECOVERY_DIR)/$*.rpt \
+	WINDOW="$$(cat $(POWER_DIR)/$(basename $*).window)" \
+	$(call layout,scripts/power_whatif.tcl,$(RECOVERY_DIR)/levers.$*.log,$(POWER_NETLIST))
+	@mv $@.new $@
+
+power-recovery: $(RECOVERY_DIR)/breakdown.txt $(foreach run,full_load.typ full_load.slow idle.typ,$(RECOVERY_DIR)/levers.$(run).txt)
+
 # HAND-OFF
 # One folder of the views that chip integration takes, with their checksums.
 # The power reports pick their netlist when make starts, so they are made by
@@ -325,13 +402,15 @@ ci:
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(ECO1_DIR)/signoff_ci
 	$(MAKE) grade-design
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_DIR)/signoff_ci
+	$(MAKE) lp-design
+	signoff run $(LP_CONFIG) --only lock,design,bench --out $(LP_DIR)/signoff_ci
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
 clean:
-	rm -rf $(BUILD) $(ECO1_DIR)
+	rm -rf $(BUILD) $(ECO1_DIR) $(GRADE_DIR) $(LP_DIR)
 
 # PROJECT CHECKS
 # Each check prints one verdict line, keeps its own row in the pending list
@@ -599,6 +678,40 @@ endif
 ifeq ($(LEVEL),$(DESIGN))
 %-eco1:
 	$(MAKE) $(ECO1_SETTINGS) $*
+endif
+
+# LOW-POWER BASE
+# Release 1.3 is release 1.1's function with the power patch on top of ECO
+# 1's, built anew at release 1.0's clocks in release 1.1's outline and pins.
+# make place-lp runs the main target place for it, and so on.
+LP_CONFIG := signoff/$(LP).toml
+LP_PATCH := eco/lp_rtl.patch
+.PHONY: constraints-lp lp-sources lp-design abstract-lp
+
+constraints-lp:
+	python3 scripts/grade_constraints.py --out constraints/$(LP) --period 7.272 --bound 7.0 --target lp
+
+$(LP_RTL) &: $(ECO1_RTL) $(LP_PATCH)
+	rm -rf $(LP_SRC)/rtl.new && mkdir -p $(LP_SRC)/rtl.new && cp -r $(ECO1_SRC)/rtl $(LP_SRC)/rtl.new/ \
+		&& patch -d $(LP_SRC)/rtl.new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(LP_PATCH) \
+		&& rm -rf $(LP_SRC)/rtl && mv $(LP_SRC)/rtl.new/rtl $(LP_SRC)/rtl && rmdir $(LP_SRC)/rtl.new
+$(LP_BENCH): $(ECO1_BENCH)
+	@mkdir -p $(@D) && cp $< $@
+lp-sources: $(LP_RTL) $(LP_BENCH)
+
+$(LP_DIR)/design.json: design.json $(LP_RTL) $(LP_BENCH) $(ECO1_BENCH_RUNS) scripts/patched_design.py
+	@mkdir -p $(@D)
+	python3 scripts/patched_design.py --design design.json --sources $(LP_SRC) --runs $(ECO1_BENCH_RUNS) \
+		--sdc constraints/$(LP)/func.sdc --out $@
+lp-design: $(LP_DIR)/design.json
+
+# The base's abstract must match release 1.1's in outline and pins.
+abstract-lp: views-lp eco1-views
+	python3 scripts/lef_compare.py --supplies $(ECO1_DIR)/layout/views/$(DESIGN).lef $(LP_DIR)/layout/views/$(DESIGN).lef
+
+ifeq ($(LEVEL),$(DESIGN))
+%-lp: eco1 $(LP_DIR)/design.json
+	$(MAKE) LEVEL=$(LP) $*
 endif
 
 # RELEASE DEFS

@@ -103,6 +103,11 @@ set placement(seed) 1
 set placement(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set placement(setup_margin) 0.0
 
+# SPARE CELLS
+# Groups for metal-only changes, placed on a grid after global placement at
+# the levels that ask for them.
+set spares(enabled) 0
+
 # CLOCK TREE
 set cts(buffers) {sg13g2_buf_16}
 set cts(root_buffer) sg13g2_buf_16
@@ -246,6 +251,8 @@ if {$level eq "kediri_doa_150"} {
     set cts(useful_skew) 1
     set cts(skew_limit) 0.55
     set routing(final_from) fix
+} elseif {$level eq "kediri_doa_lp"} {
+    source [file join [file dirname [info script]] settings_lp.tcl]
 } elseif {$level ne $design} {
     error "no settings for level $level"
 }
