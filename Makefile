@@ -368,13 +368,14 @@ handoff-open: handoff
 # then the sign-off run, which proves the final netlist equal to the RTL
 # itself. The project's own checks come first, since each keeps its row in
 # the pending list that the sign-off run reads. make signoff builds release
-# 1.0, ECO 1 on its database and the 150 MHz grade one after another, checks
-# that the two signed-off routed DEFs are unchanged, and then signs off the
-# levels side by side. It passes only when all three pass. Three sign-offs
-# at once ran out of the machine's 48 GB, so two run together by default.
+# 1.0, ECO 1 on its database, the 150 MHz grade and the low-power base one
+# after another, checks that the signed-off routed DEFs of releases 1.0, 1.1
+# and 1.2 are unchanged, and then signs off the levels side by side. It
+# passes only when all four pass. Three sign-offs at once ran out of the
+# machine's 48 GB, so two run together by default.
 SIGNOFF_JOBS ?= 2
 signoff-level: gds views check-floorplan check-floorplan-final clock-tree $(LAYOUT_DIR)/final_clock_tree.log
-	$(MAKE) -k four-state scan-shift gating sram-enable power-ratios density; checks=$$?; \
+	$(MAKE) -k four-state scan-shift gating sram-enable power-ratios density $(LEVEL_CHECKS); checks=$$?; \
 	$(call signoff_verdict,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),$(BUILD)/signoff.log); verdict=$$?; \
 	test $$checks -eq 0 && test $$verdict -eq 0
 
@@ -385,8 +386,9 @@ signoff:
 	$(MAKE) eco1-gds eco1-views
 	$(MAKE) gds-150 views-150 check-floorplan-150 check-floorplan-final-150 clock-tree-150 \
 		clock-tree-final-150
+	$(MAKE) gds-lp views-lp check-floorplan-lp check-floorplan-final-lp clock-tree-lp clock-tree-final-lp
 	$(MAKE) release-defs
-	$(MAKE) -j$(SIGNOFF_JOBS) --output-sync=target signoff-10 signoff-eco1 signoff-150
+	$(MAKE) -j$(SIGNOFF_JOBS) --output-sync=target signoff-10 signoff-eco1 signoff-150 signoff-lp
 else
 signoff: signoff-level
 endif
@@ -521,6 +523,16 @@ $(BUILD)/reports/paths_%.rpt: $(LAYOUT_DIR)/%.odb scripts/path_classes.tcl flow/
 	STAGE=$* REPORT=$@ $(call layout,scripts/path_classes.tcl,$(@D)/paths_$*.log,)
 path-classes: $(foreach stage,scan_stitch cts final,$(BUILD)/reports/paths_$(stage).rpt)
 	@grep -h -v '^    ' $^
+
+# TRUNK GATE
+# The enable path of a level's trunk gate and the gate's part of the
+# insertion delay, at one corner a session.
+.PHONY: trunk-gate
+$(CLOSURE_DIR)/trunk_gate_%.rpt: $(LAYOUT_DIR)/final.odb scripts/trunk_gate.tcl flow/settings.tcl $(FLOW_SDC)
+	@mkdir -p $(@D)
+	CORNER=$* REPORT=$@ $(call layout,scripts/trunk_gate.tcl,$(CLOSURE_DIR)/trunk_gate_$*.log,)
+trunk-gate: $(CLOSURE_DIR)/trunk_gate_slow.rpt $(CLOSURE_DIR)/trunk_gate_fast.rpt
+	@grep -h '^corner\|slack\|^clock at' $^
 
 # CORRELATION
 # The worst setup path and the repair margins with the kit's and the
@@ -715,7 +727,7 @@ ifeq ($(LEVEL),$(DESIGN))
 endif
 
 # RELEASE DEFS
-# The routed DEFs of release 1.0 and release 1.1 must rebuild byte for byte.
+# The routed DEFs of releases 1.0, 1.1 and 1.2 must rebuild byte for byte.
 # A missing DEF fails too.
 RELEASE_DEFS := signoff/release_defs.sha256
 .PHONY: release-defs

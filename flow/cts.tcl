@@ -12,9 +12,12 @@ set_dont_use $placement(dont_use)
 # on the root gates, and the builder balances every branch to the leaves.
 # IHP's cells drive eight loads at most, so leaf clusters hold eight sinks,
 # and the skew bound keeps the builder from spending skew on timing.
+if {$cts(clock_slew) ne ""} {
+    set_max_transition $cts(clock_slew) -clock_path [all_clocks]
+}
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
-    -distance_between_buffers $cts(buffer_distance) -max_skew $cts(max_skew) -no_gate_clones
+    -distance_between_buffers $cts(buffer_distance) -max_skew $cts(max_skew) -no_gate_clones {*}$cts(options)
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again.

@@ -202,5 +202,28 @@ if {$floorplan(pins_from) eq ""} {
     copy_pins $floorplan(pins_from)
 }
 
+# TRUNK GATE
+# A gate on the clock trunk is fixed in the first row above the clk pin, so
+# that the whole tree hangs behind it and its enable comes to the corner.
+if {$cts(trunk_gate) ne ""} {
+    set gate [$block findInst $cts(trunk_gate)]
+    if {$gate eq "NULL"} { error "no trunk gate $cts(trunk_gate) in the netlist" }
+    set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set first ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$pin_x < [$box xMin] || $pin_x > [$box xMax]} continue
+        if {$first eq "" || [$box yMin] < [[$first getBBox] yMin]} { set first $row }
+    }
+    if {$first eq ""} { error "no row above the clk pin" }
+    lassign [$first getOrigin] row_x row_y
+    set site_width [[$first getSite] getWidth]
+    $gate setOrient [$first getOrient]
+    $gate setLocation [expr {$row_x + ($pin_x - $row_x) / $site_width * $site_width}] $row_y
+    $gate setPlacementStatus FIRM
+    puts "trunk gate: [$gate getName] at [$gate getLocation]"
+}
+
 check_constrained
 save_stage floorplan def

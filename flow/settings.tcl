@@ -120,6 +120,9 @@ set cts(hold_margin) 0.1                 ;# the SRAMs' hold, which the fast corn
 set cts(insertion_limit) 3.0
 set cts(skew_limit) 0.6
 set cts(useful_skew) 0
+set cts(options) {}                      ;# more builder options of a level
+set cts(clock_slew) {}                   ;# slew aim at register clock pins, where a level sets one (ns)
+set cts(trunk_gate) {}                   ;# gate on the clock trunk, fixed above the clk pin
 set cts(skew_launch) {u_scan.gen_copy*.broadcast*}   ;# the factor broadcast copies
 set cts(skew_capture) {gen_lane*.u_lane.prod_*}      ;# the lanes' first product registers
 set cts(skew_target) 0.8                 ;# paths from the copies under this slack before repair (ns)
