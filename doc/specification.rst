@@ -304,6 +304,94 @@ quarter rate at most 40%. With dynamic power proportional to the work, the
 quarter-rate figure is about ``0.25 + 0.75 * idle``, so the idle bar is the
 one that binds.
 
+Idle trunk gate
+~~~~~~~~~~~~~~~
+
+The low-power base (release 1.3) adds ``u_trunk_gate`` where the trunk
+leaves the corner of the ``clk`` pin. Every root gate, the SRAM wrappers'
+gates and the ungated branch hang below it, and the whole tree stops while
+the engine is idle. Releases 1.0 and 1.1 have no trunk gate. Release 1.3
+also loads the hand-off tags and the scan sequencer's detection settings,
+period counters and angle counter through gates of their own.
+
+The gate's enable is the OR of these terms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Term
+     - Signal
+     - High while
+   * - Snapshot
+     - ``u_intake.wake``
+     - ``snap_valid`` was high in the cycle before
+   * - Request
+     - ``u_regs.req_seen``
+     - the synchronized APB request is high
+   * - BIST
+     - ``bist_mode``
+     - the synchronized ``mbist_mode`` is high
+   * - Core reset
+     - ``~core_rst_n``
+     - ``rst_n`` is asserted or its release has not passed the synchronizer
+   * - Access
+     - ``u_regs.busy``
+     - the register file serves an access
+   * - Acknowledge
+     - ``u_regs.ack_q``
+     - the acknowledge is high
+   * - Relink
+     - ``~u_regs.armed``
+     - the relink after a core reset has not completed, which includes the
+       time ``relink_q`` is high
+   * - Flush
+     - ``u_regs.flush_asked``, ``u_regs.flush_ack_q``
+     - the bridge asks for a flush after ``presetn``, or the answer is high
+   * - Awake
+     - ``awake``
+     - in the cycle after any term above, a unit busy, a bank full or a
+       result waiting (``engine_idle`` low), the BIST controller running, or
+       an SRAM access, read tail, compare or port switch in progress
+
+A ``presetn`` reaches the clk side only as the flush request, and the flush
+term stands for that reset. The first eight terms come from flops that run
+on a short branch of ``clk`` ahead of the gate, because each must follow
+its input while the trunk is stopped. That branch holds 18 flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Flops
+     - Count
+   * - ``u_core_reset_sync``
+     - 2
+   * - ``u_mbist_mode_sync``
+     - 2
+   * - ``u_intake.wake``
+     - 1
+   * - ``u_regs.u_req_sync``, ``u_regs.u_relink_ack_sync``,
+       ``u_regs.u_flush_sync``
+     - 6
+   * - ``u_regs.busy``, ``ack_q``, ``dropped``, ``relink_q``, ``armed``,
+       ``flush_ack_q``
+     - 6
+   * - ``awake``
+     - 1
+
+The root enables follow their terms by a cycle. The awake flop holds the
+gate open for one edge after the last term falls, and every root enable is
+low when the trunk stops. The gate therefore adds no cycle to any path. The
+first beat after an idle gap still waits two cycles, and ``snap_ready`` is
+low whenever the trunk is stopped. The enable launches at leaf latency and
+must reach the gate near the pin within one period. It is kept to an OR of
+flop outputs a few gates deep.
+
+In shift, ``scan_en`` opens the trunk gate through its test enable, as it
+does every other gate. In test mode the core reset term follows the
+``rst_n`` pin, because the synchronizer is bypassed.
+
 Test
 ----
 
