@@ -47,6 +47,8 @@ CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 FINAL_FROM := fix
 FLOORPLAN_PINS := $(ECO1_DIR)/layout/final.def
 LEVEL_SETTINGS := flow/settings_lp.tcl
+# The wake cases of the trunk gate are checked at this level.
+LEVEL_CHECKS := wake
 else ifneq ($(LEVEL),$(DESIGN))
 $(error LEVEL is $(DESIGN), $(GRADE) or $(LP), not $(LEVEL))
 endif
@@ -417,7 +419,7 @@ clean:
 # PROJECT CHECKS
 # Each check prints one verdict line, keeps its own row in the pending list
 # and exits nonzero on a miss or when it can't run.
-.PHONY: four-state scan-shift gating
+.PHONY: four-state scan-shift gating wake
 CHECKS_DIR ?= $(BUILD)/checks
 PENDING ?= signoff/pending
 PENDING_KEY ?= $(DESIGN)
@@ -456,6 +458,29 @@ gating:
 		$(addprefix --rtl ,$(RTL)) --list $(CHECKS_DIR)/gating/ungated.txt $(GATING_NETLISTS) > $(CHECKS_DIR)/gating/gating.log 2>&1; \
 	status=$$?; grep -v '^gating ' $(CHECKS_DIR)/gating/gating.log; \
 	$(call record_check,gating,$(CHECKS_DIR)/gating/gating.log)
+
+# WAKE CASES
+# Each case of tests/wake_tb.sv wakes an idle engine in one way. The cases
+# share the simulator's cache, so the RTL is built once.
+WAKE_CASES := snapshot accesses core_reset apb_reset bist
+
+wake:
+	@rm -rf $(CHECKS_DIR)/wake && mkdir -p $(CHECKS_DIR)/wake
+	@missed=; for case in $(WAKE_CASES); do \
+		echo +case=$$case > $(CHECKS_DIR)/wake/case.f; \
+		$(call simulate_check,$(CHECKS_DIR)/wake,wake_tb,$(RTL) tests/wake_tb.sv,rtl,$(CHECKS_DIR)/wake/case.f,$(CHECK_SECONDS)); \
+		run=$$?; mv $(CHECKS_DIR)/wake/simulation.log $(CHECKS_DIR)/wake/$$case.log; \
+		verdict=$$(grep -m1 "^wake_tb $$case \(PASS\|FAIL\):" $(CHECKS_DIR)/wake/$$case.log); \
+		echo "$${verdict:-wake_tb $$case FAIL: not run (exit status $$run)}"; \
+		case "$$run $$verdict" in "0 wake_tb $$case PASS:"*) ;; *) missed="$$missed $$case" ;; esac; \
+	done; \
+	if [ -z "$$missed" ]; then \
+		echo "wake PASS: $(words $(WAKE_CASES)) of $(words $(WAKE_CASES)) cases woke an idle engine ($(WAKE_CASES))"; \
+	else \
+		echo "wake FAIL: missed$$missed, logs in $(CHECKS_DIR)/wake"; \
+	fi > $(CHECKS_DIR)/wake/wake.log; \
+	test -z "$$missed"; status=$$?; \
+	$(call record_check,wake,$(CHECKS_DIR)/wake/wake.log)
 
 # PLANTED FAULTS
 # A fault's build damages a saved stage of a copied build in place, with the

@@ -26,6 +26,14 @@ workload = "test=workload"
 # The drop is fed only at the supply pins, which are the six TopMetal1
 # landing pads of each rail under the SoC's TopMetal2 taps.
 
+# WAKE BENCH
+# The trunk gate's wake cases, each from an idle engine, count for coverage
+# and mutants beside the locked bench.
+[[extra_bench]]
+top = "wake_tb"
+files = ["tests/wake_tb.sv"]
+plusargs = ["+case=snapshot", "+case=accesses", "+case=core_reset", "+case=apb_reset", "+case=bist"]
+
 # MODES
 [[mode]]
 name = "func"
