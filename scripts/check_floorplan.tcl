@@ -273,11 +273,19 @@ dict for {chain length} $lengths {
         fail "chain $chain has $length flops, over the $longest that even chains allow"
     }
 }
+# Spare flops stand on no chain until a fix takes them into one.
 set unchained 0
+set spare_flops {}
 foreach inst $cells {
-    if {[[$inst getMaster] getName] in $scan_masters && ![dict exists $seen [$inst getName]]} { incr unchained }
+    if {[[$inst getMaster] getName] ni $scan_masters || [dict exists $seen [$inst getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops [$inst getName]
+    } else {
+        incr unchained
+    }
 }
 if {$unchained} { fail "$unchained scan flops are on no chain" }
+if {[llength $spare_flops]} { puts "[llength $spare_flops] spare flops on no chain: [lsort $spare_flops]" }
 
 if {[llength $failures]} {
     error "floorplan check: [llength $failures] failures, first: [lindex $failures 0]"

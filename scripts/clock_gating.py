@@ -18,6 +18,16 @@ def rtl_wrappers(paths):
     return names
 
 
+def tied(netlist, cells, kind, where):
+    """Whether a traced source is a constant or a tie cell."""
+    if kind == 'constant':
+        return True
+    if kind != 'other' or where not in netlist.instances:
+        return False
+    cell = cells.get(netlist.instances[where][0])
+    return cell is not None and not cell.inputs and all(value in ('0', '1') for value in cell.outputs.values())
+
+
 def count(path, cells, clocks):
     netlist = read_netlist(path, cells)
     flops = 0
@@ -25,16 +35,23 @@ def count(path, cells, clocks):
     ungated = []
     banks = {}
     problems = []
+    spares = []
     for name, (master, pins) in netlist.instances.items():
         cell = cells.get(master)
         if cell is None or not cell.flop:
             continue
-        flops += 1
         clock = pins.get(cell.clock_pin)
+        kind, where, inverted, _ = trace_back(netlist, cells, clock) if clock else ('undriven', None, False, None)
+
+        # Spare flops have their clock tied until a fix takes them, so they
+        # are listed apart and not counted.
+        if name.startswith('spare_') and tied(netlist, cells, kind, where):
+            spares.append(name)
+            continue
+        flops += 1
         if clock is None:
             problems.append(f'{name}: clock pin {cell.clock_pin} is not connected')
             continue
-        kind, where, inverted, _ = trace_back(netlist, cells, clock)
         if inverted:
             problems.append(f'{name}: clock is inverted on the way from {where}')
         elif kind == 'gate':
@@ -44,7 +61,7 @@ def count(path, cells, clocks):
             ungated.append(name)
         else:
             problems.append(f'{name}: clock comes from {kind} {where}')
-    return flops, gated, ungated, banks, problems
+    return flops, gated, ungated, banks, problems, spares
 
 
 def main():
@@ -75,9 +92,11 @@ def main():
     misses = []
     figures = []
     listing = []
-    for path, flops, gated, ungated, banks, problems in results:
+    for path, flops, gated, ungated, banks, problems, spares in results:
         for problem in problems[:10]:
             print(f'{path}: {problem}')
+        if spares:
+            print(f'{path}: {len(spares)} spare flops on a tied clock, not counted: {" ".join(sorted(spares))}')
         if problems:
             print(f'gating FAIL: not run: {len(problems)} flops with an unexpected clock source in {path}')
             return 1
@@ -99,7 +118,7 @@ def main():
     # Each flop keeps the gate that synthesis put it behind, so that one
     # ungated bank is seen however small it is.
     first_path, first_banks = results[0][0], results[0][4]
-    for path, _, _, _, banks, _ in results[1:]:
+    for path, _, _, _, banks, _, _ in results[1:]:
         moved = sorted(name for name, gate in first_banks.items() if banks.get(name) != gate)
         if moved:
             gates = sorted({first_banks[name] for name in moved})

@@ -91,11 +91,16 @@ def main():
                                 f'({flops[position]} against {listed[position]})')
 
     # SCAN ENABLES AND LEFT-OUT FLOPS
+    # Spare flops stand on no chain until a fix takes them into one.
     chained = {name for flops, _ in traced for name in flops}
     outside = 0
+    spares = []
     for name, (master, pins) in netlist.instances.items():
         cell = cells.get(master)
         if cell is None or not cell.flop or cell.scan_enable is None:
+            continue
+        if name not in chained and name.startswith('spare_'):
+            spares.append(name)
             continue
         if name not in chained:
             outside += 1
@@ -105,6 +110,8 @@ def main():
             problems.append(f'scan enable of {name} comes from {kind} {where}')
     if outside:
         problems.append(f'{outside} scan flops are in no chain')
+    if spares:
+        print(f'{len(spares)} spare flops in no chain: {" ".join(sorted(spares))}')
 
     for problem in problems[:10]:
         print(problem)
