@@ -53,4 +53,5 @@ report_worst_slack -min >> $build/cts.slack.rpt
 report_tns >> $build/cts.slack.rpt
 report_design_area >> $build/cts.slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts.limits.rpt
+if {$spares(enabled)} { check_spares cts }
 save_stage cts def

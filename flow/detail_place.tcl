@@ -7,6 +7,9 @@ read_constraints $::env(SDC)
 set_dont_use $placement(dont_use)
 estimate_parasitics -placement
 
+# SPARE CELLS
+if {$spares(enabled)} { insert_spares }
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, the mode pins too.
 free_modes
@@ -28,4 +31,5 @@ report_worst_slack -max > $build/detail_place.slack.rpt
 report_tns >> $build/detail_place.slack.rpt
 report_design_area >> $build/detail_place.slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/detail_place.limits.rpt
+if {$spares(enabled)} { check_spares detail_place }
 save_stage detail_place def

@@ -21,4 +21,5 @@ source $::env(ROUTED_REPAIR)
 detailed_route -check_only -output_drc $build/detail_route.drc.rpt
 check_antennas -report_file $build/detail_route.antenna.rpt
 
+if {$spares(enabled)} { check_spares detail_route }
 save_stage detail_route

@@ -9,3 +9,4 @@ set_propagated_clock [all_clocks]
 
 # CHECKS AND VIEWS
 source [file join [file dirname [info script]] write_results.tcl]
+if {$spares(enabled)} { check_spares final }

@@ -128,4 +128,5 @@ if {[llength $left]} { error "fix: [llength $left] drivers still past a limit, s
 detailed_route -check_only -output_drc $build/fix.drc.rpt
 check_antennas -report_file $build/fix.antenna.rpt
 
+if {$spares(enabled)} { check_spares fix }
 save_stage fix

@@ -59,4 +59,5 @@ report_worst_slack -min >> $build/global_route.slack.rpt
 report_tns >> $build/global_route.slack.rpt
 report_design_area >> $build/global_route.slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/global_route.limits.rpt
+if {$spares(enabled)} { check_spares global_route }
 save_stage global_route

@@ -107,6 +107,26 @@ set placement(setup_margin) 0.0
 # Groups for metal-only changes, placed on a grid after global placement at
 # the levels that ask for them.
 set spares(enabled) 0
+set spares(pitch) 200.0                  ;# um, rounded to whole steps over the core
+# The flop is a scan flop, so that a fix can stitch it into a chain.
+set spares(cells) {
+    nand2 sg13g2_nand2_2
+    nor2  sg13g2_nor2_2
+    and2  sg13g2_and2_2
+    or2   sg13g2_or2_2
+    xor2  sg13g2_xor2_1
+    inv   sg13g2_inv_2
+    mux2  sg13g2_mux2_2
+    flop  sg13g2_sdfrbpq_1
+}
+set spares(tie_low) {sg13g2_tielo L_LO}
+set spares(tie_high) {sg13g2_tiehi L_HI}
+set spares(high_pins) {RESET_B}          ;# held inactive, every other input low
+set spares(tie_loads) 8                  ;# the Liberty's fanout limit
+# The legalizer takes a spare up to 12 um from its place on the grid, and
+# the spares stay fixed from then on.
+set spares(tolerance) 20.0               ;# um from the place on the grid
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # CLOCK TREE
 set cts(buffers) {sg13g2_buf_16}
