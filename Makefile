@@ -47,8 +47,9 @@ CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 FINAL_FROM := fix
 FLOORPLAN_PINS := $(ECO1_DIR)/layout/final.def
 LEVEL_SETTINGS := flow/settings_lp.tcl
-# The wake cases of the trunk gate are checked at this level.
-LEVEL_CHECKS := wake
+# The wake cases of the trunk gate and the spare cells are checked at this
+# level.
+LEVEL_CHECKS := wake spares
 else ifneq ($(LEVEL),$(DESIGN))
 $(error LEVEL is $(DESIGN), $(GRADE) or $(LP), not $(LEVEL))
 endif
@@ -419,7 +420,7 @@ clean:
 # PROJECT CHECKS
 # Each check prints one verdict line, keeps its own row in the pending list
 # and exits nonzero on a miss or when it can't run.
-.PHONY: four-state scan-shift gating wake
+.PHONY: four-state scan-shift gating wake spares spare-places
 CHECKS_DIR ?= $(BUILD)/checks
 PENDING ?= signoff/pending
 PENDING_KEY ?= $(DESIGN)
@@ -481,6 +482,21 @@ wake:
 	fi > $(CHECKS_DIR)/wake/wake.log; \
 	test -z "$$missed"; status=$$?; \
 	$(call record_check,wake,$(CHECKS_DIR)/wake/wake.log)
+
+# SPARE CELLS
+# The spares of the routed DEF against the places that the flow recorded as
+# it inserted them. make spare-places writes their list for the integration
+# notes.
+spares:
+	@rm -rf $(CHECKS_DIR)/spares && mkdir -p $(CHECKS_DIR)/spares
+	@python3 scripts/check_spares.py --liberty $(STDCELL_LIB) --record $(LAYOUT_DIR)/spares.txt \
+		$(LAYOUT_DIR)/final.def > $(CHECKS_DIR)/spares/spares.log 2>&1; \
+	status=$$?; grep -v '^spares ' $(CHECKS_DIR)/spares/spares.log; \
+	$(call record_check,spares,$(CHECKS_DIR)/spares/spares.log)
+
+SPARE_PLACES ?= doc/spare_places_lp.csv
+spare-places: $(LAYOUT_DIR)/final.def scripts/spare_places.py
+	python3 scripts/spare_places.py --output $(SPARE_PLACES) $<
 
 # PLANTED FAULTS
 # A fault's build damages a saved stage of a copied build in place, with the

@@ -61,11 +61,11 @@ foreach name $report_corners {
     puts [format "%-4s earliest sink   %.3f ns at %s" $name $shortest $first_pin]
     puts [format "%-4s SRAM clock pins %.3f to %.3f ns" $name $memory_low $memory_high]
     puts [format "%-4s skew            %.3f ns (limit %.2f)" $name $skew $cts(skew_limit)]
-    if {$longest > $cts(insertion_limit)} {
-        lappend misses [format "insertion delay %.3f ns at %s over %.1f" $longest $name $cts(insertion_limit)]
-    }
     if {$skew > $cts(skew_limit)} {
         lappend misses [format "skew %.3f ns at %s over %.2f" $skew $name $cts(skew_limit)]
+    }
+    if {$longest > $cts(insertion_limit)} {
+        lappend misses [format "insertion delay %.3f ns at %s over %.1f" $longest $name $cts(insertion_limit)]
     }
 }
 
