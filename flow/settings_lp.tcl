@@ -13,11 +13,12 @@ set spares(enabled) 1
 # CLOCK TREE
 # Buffers are sized to their loads. Leaves drive their eight sinks with
 # buf_2 or buf_4 to a slew of 0.15 ns at the slow corner, which is about
-# 0.1 ns at the typical corner against sign-off's 0.15 ns there, and the
-# levels above keep buf_8 and buf_16, which hold insertion delay below
-# 2.4 ns ahead of the trunk gate.
+# 0.1 ns at the typical corner against sign-off's 0.15 ns there. The levels
+# above may take buf_4 too: with buf_8 and buf_16 alone the builder padded
+# the short branches with chains of buf_8, 207 of them with a single load,
+# which cost 1.8 mW at full load and made the tree deeper.
 set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts(options) {-tree_buf {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4}}
+set cts(options) {-tree_buf {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4}}
 set cts(clock_slew) 0.15
 set cts(skew_limit) 0.55
 set cts(trunk_gate) u_trunk_gate.u_cell
