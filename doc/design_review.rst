@@ -282,3 +282,64 @@ grade's own build ("150 MHz grade", in the run records).
        clock-tree check holds the grade's skew at 0.55 ns.
      - the chain and SRAM classes of the path-class report, the useful-skew
        report of the global-route stage, and ``make clock-tree-final-150``
+
+Power recovery review
+---------------------
+
+The low-power base, release 1.3, re-implements release 1.1 in the same
+outline and pins with at least 12% less full-load power and less than half
+its idle power. Its plan was worked through against the power budget and
+at the mode changes of the new trunk gate, with release 1.1's power,
+closure and grade records and the RTL as the baseline. Three cases were
+found, and each is covered by a figure or a test of the base's own build
+("Power recovery", in the run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The register groups that the plan named as the main lever (the
+       lanes' y entries, the factor capture, the broadcast copies, the
+       covariance snapshot buffer and the Cholesky operands) are already
+       gated per load. About 1,900 flops are clocked in an average
+       full-load cycle and nearly all of them load, so those groups are
+       worth about 0.2 mW against the 6.93 mW that the goal needs, and the
+       trunk gate saves nothing at full load.
+     - high
+     - The budget is based on sign-off's own split. The clock tree, where
+       every buffer was sg13g2_buf_16 on leaves of at most eight sinks, is
+       the main lever. The hand-off tags and the sequencer's per-detection
+       registers are gated. A first report lists the switching clock
+       buffers by level and size and sign-off's power by group and unit,
+       and sizes each lever before it is built.
+     - the first power report (``make power-recovery-eco1``) and sign-off's
+       ``power_mw`` goal
+   * - P2
+     - The register file's clk-side handshake flops (request synchronizer,
+       busy, ack_q, dropped, relink_q, armed, the relink-answer and flush
+       synchronizers, flush_ack_q) sat behind the trunk gate, whose enable
+       had no term for them. An idle engine then answers one access and
+       hangs on the next, refuses every access after a core reset because
+       the relink never completes, or never answers the flush after an APB
+       reset.
+     - high
+     - Those flops stay on the ungated branch ahead of the gate, and the
+       enable holds a term for each handshake state that is not at rest.
+       The specification writes the enable out term by term.
+     - every locked bench run, which starts with accesses on an idle engine
+       after a core reset, and the wake bench (``make wake-lp``)
+   * - P3
+     - Sign-off holds fanout to eight on IHP, clock nets included, and the
+       tree already uses clusters of eight within 150 um. Larger leaf
+       clusters, the plan's first way to fewer leaf buffers, fail that rule.
+     - medium
+     - The tree trades its skew and insertion margin through buffer size
+       and slew alone, and the trunk gate's delay is charged to the
+       insertion budget first.
+     - sign-off's ``electrical`` check and ``make clock-tree-final-lp``

@@ -867,3 +867,91 @@ of hold at the fast corner.
 Power scales with the clock: full load is about 10% higher, and the idle
 and quarter-rate runs stay at 10.1% and 32.9% of it. The supply figures
 above scale with it, and the drop stays far inside its limit.
+
+Release 1.3 (low-power base)
+----------------------------
+
+Release 1.3 is the 137.5 MHz product built anew for less power: release
+1.1's function and detection rate, with sign-off's full-load power at
+48.1 mW against 57.2 mW and idle standard-cell power at 0.44 mW against
+4.55 mW ("Power recovery", in the run records). It drops into release
+1.1's place without a change:
+
+- The die, the outline, the 224 signal pins with their order, layers and
+  shapes, and the supply pads are release 1.1's. ``make abstract-lp``
+  compares the two LEF abstracts in outline and in all 226 pins, and
+  sign-off's frozen table holds ports, pins, pin order and outline to
+  release 1.1's routed DEF.
+- Software sees release 1.1's register map and reset behaviour, with the
+  same cycle counts in every bench run.
+- The constraints are release 1.0's, in ``constraints/kediri_doa_lp/``.
+
+What changes is the clock tree, power, the timing views and the spares.
+``make handoff-lp`` collects the views into ``build/kediri_doa_lp/handoff/``.
+
+An idle trunk gate sits in the first row above the ``clk`` pin, and the
+whole tree hangs behind it but for 18 flops. It closes one cycle after the
+engine, the register file's handshake and every wake term have gone quiet,
+and opens on the next snapshot beat, APB access, reset or ``mbist_mode``
+(the specification, section "Idle trunk gate"). The SoC sees
+no difference at the ports: ``snap_ready`` stays low while the engine
+sleeps, as it did while the intake's own gate was closed, and the first
+beat after an idle gap waits two cycles. ``scan_en`` opens the gate in
+shift. The tree's buffers are sized to their loads, so it is deeper and
+slower than release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+     - Source
+   * - Insertion delay, slow, typ, fast
+     - 2.367, 1.489, 1.000 ns
+     - 2.972, 1.853, 1.209 ns
+     - clock-tree check, routed
+   * - Skew, slow, typ, fast
+     - 0.279, 0.188, 0.140 ns
+     - 0.495, 0.306, 0.194 ns
+     - clock-tree check, routed
+   * - Full-load power, sign-off
+     - 57.2 mW
+     - 48.1 mW
+     - sign-off ``power``
+   * - Full load, slow, typical, fast (with SRAMs)
+     - 41.8, 50.3, 61.8 mW
+     - 35.0, 41.6, 50.6 mW
+     - ``make power-corners``, ``make power-ratios``
+   * - Quarter rate, slow, typical, fast
+     - 12.7, 15.3, 18.8 mW
+     - 8.7, 10.3, 12.5 mW
+     - the same
+   * - Idle, slow, typical, fast
+     - 3.7, 4.6, 5.6 mW
+     - 0.41, 0.44, 0.55 mW
+     - the same
+
+The CFAR block's and the point-cloud buffer's flops must be balanced to the
+new insertion delay, about 2.7 ns at the slow corner against 2.2 ns for
+release 1.1. The hand-off folder holds the power reports of the three runs
+at the typical corner and, as ``*.slow.rpt`` and ``*.fast.rpt``, at the
+other two. The supply current at full load falls with the power, so the
+drop and the pads' current stay inside what release 1.1 needed.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 carries 588 spare cells for a later change in metal alone, in
+49 groups on a grid of about 194 by 190 um over the standard-cell area,
+clear of the macro halos. A group holds one each of sg13g2_nand2_2,
+sg13g2_nor2_2, sg13g2_and2_2, sg13g2_or2_2, sg13g2_xor2_1, sg13g2_inv_2,
+sg13g2_mux2_2 and sg13g2_sdfrbpq_1, with three sg13g2_tielo and one
+sg13g2_tiehi that tie every input (the flop's RESET_B high, every other input
+low) and leave every output open. Names start with ``spare_`` followed by
+the group, such as ``spare_x03_y04_inv``. The flop is a scan flop on no
+chain with its clock tied, so a fix can take it into a chain. The places
+are listed in ``doc/spare_places_lp.csv``, which ``make spare-places-lp``
+writes from the routed DEF, and ``make spares-lp`` checks that every spare
+is there, in place and unconnected.

@@ -711,3 +711,191 @@ Not checked:
 - The monitor counts value changes. A register loaded with the value it
   holds counts as no load, so a gate that opens on its enable alone opens a
   few cycles more than the loads show.
+
+Levers as built
+---------------
+
+The levers were built on the level's own layout, ``make LEVEL=kediri_doa_lp``.
+The level's first build had no change at all: release 1.1's RTL through
+the grade's flow at 7.272 ns, with every clock buffer a buf_16. Its full
+load read 51.34 mW in the project's report at the typical corner (clock
+tree 17.11 mW), 1.0 mW over release 1.1, because the new placement came out
+a little longer. That build is the baseline of the tree trials below.
+
+Clock tree
+~~~~~~~~~~
+
+The builder was given buf_2 to buf_16 and sizes each buffer by its load.
+Every trial started from the same placed database, and each was judged by
+the project's power report on the clock-tree stage (placement estimates,
+the baseline's full-load activity) and by the clock-tree check. Macro power
+is left out of the comparison, because the new clock nets have no activity
+of their own in the baseline's run and the SRAMs' enables then take default
+toggle rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12
+
+   * - Tree (no trunk gate yet)
+     - Clock tree (mW)
+     - Cells without SRAMs (mW)
+     - Insertion, slow (ns)
+     - Skew, slow (ns)
+   * - buf_16 only (baseline)
+     - 17.11
+     - 46.43
+     - 2.37
+     - 0.28
+   * - sized by load, slew aim of the libraries (84 ps)
+     - 8.61
+     - 37.80
+     - 2.64
+     - 0.24
+   * - sized by load, 0.15 ns slew aim
+     - 7.58
+     - 36.90
+     - 2.87
+     - 0.30
+   * - 0.15 ns, buf_8 and buf_16 above buf_2 and buf_4 leaves
+     - 8.52
+     - 37.63
+     - 2.49
+     - 0.32
+   * - the same with the aim set by ``set_max_transition -clock_path``
+     - 8.92
+     - 38.10
+     - 2.38
+     - 0.27
+
+A slew aim of 0.2 ns saved nothing more, and buf_16 alone above the leaves
+cost 1.7 mW. The trunk gate adds about 0.21 ns at the slow corner, so the
+last row went into the flow, with the aim set through the constraints'
+own command. The gate then went in front of the trunk, fixed in the first
+row above the clk pin; placed freely it had landed in the middle of the
+die, among the drivers of its enable.
+
+With the power patch and the spares in, the same settings built a deeper
+tree, 17 to 23 buffers from the pin, in which the builder padded short
+branches with chains of buf_8: 207 branch buffers had a single load and
+cost 1.81 mW at sign-off. Sign-off read 50.54 mW on that layout, over the
+goal. Letting the levels above the leaves take buf_4 as well gave 7.90
+against 10.26 mW for the tree on the same placed database, 2.69 against
+2.78 ns of insertion and 0.28 against 0.25 ns of skew. That is the tree
+of the level. Adding buf_8 to the leaves as well took the routed insertion
+to 3.08 ns and was dropped.
+
+Registers and the trunk gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch on top of ECO 1's (``eco/lp_rtl.patch``) gates the hand-off tags
+on their loads (100 flops), and the scan sequencer's detection settings
+(21 flops), period and angle counters (29 flops), which load once a
+detection or once or twice a period. 99.55% of the flops now sit behind a
+gate (7,338 of 7,371), against 97.52%. The trunk gate stops the whole tree
+at idle and saves nothing at full load. Eighteen flops stay ahead of it on
+``clk``: the two synchronizers of the core reset and of ``mbist_mode``, the
+snapshot sampler, the register file's handshake flops and synchronizers,
+and the awake flop. The specification writes out its enable.
+
+The trunk gate's enable path (``make trunk-gate-lp``) starts at leaf
+latency and has 1.23 ns of setup slack at the slow corner and 2.99 ns of
+hold at the fast one. The gate itself takes 0.21 ns of the slow insertion
+delay, 7% of it.
+
+Repair and hold
+~~~~~~~~~~~~~~~
+
+``repair_timing -recover_power 100`` after the global route's repair, tried
+on the level's routed flow, sized 1,569 cells down, saved 0.25 mW in the
+project's report and took the flow's worst setup slack from +0.22 to
++0.09 ns. It was not kept. The broadcast's buffers are worth 0.12 mW by the
+first report, so they were left to the normal repair. The routed layout
+has 6,619 setup buffers and 1,659 hold buffers (``make closure-lp``'s cell
+count), against release 1.1's 6,435 and 1,846. Most setup buffers come
+from synthesis (7,133 in the stitched netlist), not from layout repair.
+
+Predicted against measured
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Predictions are the first report's what-if figures at the typical corner.
+Measured savings compare release 1.1 with the level at sign-off, by
+sign-off's group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Lever
+     - Predicted (mW)
+     - Measured at sign-off (mW)
+   * - Clock tree sized to its loads (buf_4 leaves and branches by load)
+     - 7.42
+     - 8.92 (clock tree, 16.64 to 7.72)
+   * - Tags and sequencer registers gated
+     - 0.88 (1.17 at sign-off)
+     - 0.65 (registers, 21.02 to 20.38)
+   * - Broadcast's repair and hold buffers
+     - 0.12
+     - not built
+   * - Combinational logic, new placement and repair
+     - 0
+     - -0.40 (14.67 to 15.07)
+   * - Total
+     - 8.30 to 8.59
+     - 9.18 (57.23 to 48.06)
+
+The sized levers cover the 6.93 mW that the goal needs, so nothing else was
+tried for full load. The trunk gate is the idle lever: idle standard-cell
+power fell from 4.55 to 0.44 mW at the typical corner, where the plan
+estimated under 1 mW.
+
+Before and after
+----------------
+
+Release 1.1 is its signed-off layout (clean clone of e2f370d). The level is
+its routed layout at the content of commit 98f2925, signed off in the run
+that runs/signoff.rst names "Low-power base". Power by corner is the
+project's report (``make power-corners-lp``, ``make power-ratios-lp``);
+sign-off's power is at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - Full-load power, sign-off
+     - 57.23 mW
+     - 48.06 mW
+   * - Clock tree, registers, combinational, SRAMs (sign-off)
+     - 16.64, 21.02, 14.67, 4.90 mW
+     - 7.72, 20.38, 15.07, 4.90 mW
+   * - Full load, slow, typical, fast (project, with SRAMs)
+     - 41.81, 50.34, 61.84 mW
+     - 34.96, 41.56, 50.61 mW
+   * - Quarter rate, slow, typical, fast
+     - 12.68, 15.30, 18.83 mW
+     - 8.72, 10.30, 12.54 mW
+   * - Idle, slow, typical, fast
+     - 3.71, 4.56, 5.63 mW
+     - 0.41, 0.44, 0.55 mW
+   * - Idle and quarter rate over full load (standard cells)
+     - 10.0%, 32.8%
+     - 1.2%, 27.0%
+   * - Clock buffers (leaf, branch and trunk)
+     - 1,699, all buf_16
+     - 2,189 (1,296 buf_2, 584 buf_4, 194 buf_16, the rest buf_8)
+   * - Setup and hold buffers
+     - 6,435 and 1,846
+     - 6,619 and 1,659
+   * - Insertion delay, slow, typical, fast (routed)
+     - 2.367, 1.489, 1.000 ns
+     - 2.972, 1.853, 1.209 ns
+   * - Skew, slow, typical, fast (routed)
+     - 0.279, 0.188, 0.140 ns
+     - 0.495, 0.306, 0.194 ns
+   * - Placed cells
+     - 54,008
+     - 54,795 with 588 spares

@@ -72,3 +72,27 @@ kediri_doa_eco1,setup_slack_ns,0.212354
 kediri_doa_eco1,synth_cells,43430
 kediri_doa_eco1,timed_endpoints,56818
 kediri_doa_eco1,wire_length_um,3.40349e+06
+kediri_doa_lp,bench_detection_cycles,3179
+kediri_doa_lp,bench_full_load_end_ns,715092
+kediri_doa_lp,bench_full_load_start_ns,368327
+kediri_doa_lp,bench_idle_end_ns,473789
+kediri_doa_lp,bench_idle_start_ns,328354
+kediri_doa_lp,bench_lanes,3
+kediri_doa_lp,bench_latency_cycles,5510
+kediri_doa_lp,bench_mbist_cycles,2572
+kediri_doa_lp,bench_quarter_end_ns,785758
+kediri_doa_lp,bench_quarter_start_ns,415875
+kediri_doa_lp,cell_area_um2,924395
+kediri_doa_lp,core_area_um2,3.24874e+06
+kediri_doa_lp,die_area_um2,3.42768e+06
+kediri_doa_lp,excepted_endpoints,7520
+kediri_doa_lp,exceptions,43
+kediri_doa_lp,hold_slack_ns,0.091138
+kediri_doa_lp,lane_detection_cycles,2384.25
+kediri_doa_lp,max_delays_ns,7
+kediri_doa_lp,period_ns,7.272
+kediri_doa_lp,power_mw,48.0558
+kediri_doa_lp,setup_slack_ns,0.235848
+kediri_doa_lp,synth_cells,42994
+kediri_doa_lp,timed_endpoints,56844
+kediri_doa_lp,wire_length_um,3.47118e+06

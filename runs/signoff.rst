@@ -1,6 +1,71 @@
 Sign-off
 ========
 
+Low-power base
+--------------
+
+We ran ``make signoff-lp THREADS=8 SIGNOFF_FLAGS=--record`` in the working
+checkout at the content of commit 98f2925, on the level's build from that
+commit, with the project's checks first. It ended
+``SIGNOFF PASS kediri_doa_lp: 31 passed; not applicable: rebuilt, levels,
+record`` after 46 minutes with the checks, and wrote the level's 24 figures into
+``runs/signoff.csv``. An earlier run on the same commit's build without
+the last tree setting (buf_4 above the leaves) was stopped once its power
+step had read 50.54 mW, over the 50.3 mW goal ("Power recovery", Levers as
+built). A dry run before the spares were in passed every check but the
+record, which had no row yet, and two planted faults: the delayed leaf
+took the base's insertion delay past 3.0 ns as well, and the clock-tree
+check named that miss first. It now names a skew miss first, and both
+faults were caught in the recorded run.
+
+The project's own checks on the same build:
+
+.. code-block:: text
+
+    four-state PASS: control outputs known in all 554 samples, through reset and 400 clk cycles after
+    scan-shift PASS: 8 chains (7371 flops) pass 2115 bits unchanged at 50.0 ns
+    gating PASS: 99.55% (7338/7371) in build/kediri_doa_lp/layout/final.v
+    sram-enable PASS: every macro within busy x 1.02, highest u_factor_ram0 with 6544 enabled against 7590 busy cycles
+    power-ratios PASS: idle 1.2% of full load (limit 15%); quarter 27.0% of full load (limit 40%)
+    wake PASS: 5 of 5 cases woke an idle engine (snapshot accesses core_reset apb_reset bist)
+    spares PASS: 588 cells in 49 groups (1.07% of 54795 placed cells), in place within 20 um and unconnected
+    clock tree: passed at every corner (slow 2.972 ns, skew 0.495 ns, routed)
+
+Excerpt of the sign-off report:
+
+.. code-block:: text
+
+    PASS  slack        63 of 63 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  power        4 of 4 items passed, 443 s
+    PASS  mutants      2 of 2 items passed, 468 s
+    PASS  ir           2 of 2 items passed, 682 s
+    PASS  rtl          7 of 7 items passed, 828 s
+            note: not a full proof: 469 of 25017 compare points rest on 20000 random cycles
+    PASS  lvs          12 of 12 items passed, 1090 s
+    PASS  drc          3 of 3 items passed, 2085 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 23 s
+    SIGNOFF PASS kediri_doa_lp: 31 passed; not applicable: rebuilt, levels, record
+
+Main figures: full-load power 48.06 mW (goal at most 50.3 mW), of it 7.72 mW
+in the clock tree, 20.38 mW in registers, 15.07 mW in logic and 4.90 mW in
+the SRAMs; setup slack +0.236 ns and hold slack +0.091 ns; clock latency
+2.67 ns and skew 0.414 ns as sign-off measures them; static drop 0.51%
+(6.17 mV on VSS, 0.48% on VDD); 54,795 placed cells with the spares and
+42,994 after synthesis; 0 router and 0 DRC violations; 3,179 detection
+cycles and 5,510 cycles of latency.
+
+The flow and sign-off agree: the flow's worst setup slack on the routed
+layout is +0.16 ns against sign-off's +0.236 ns, a gap of 0.08 ns, and its
+drop map (``make closure-lp``) reads 0.52% on VDD and 0.51% on VSS against
+sign-off's 0.48% and 0.51%.
+
+Left unchecked, as at the other levels: the macros' insides, the stricter
+antenna deck, and the 469 compare points that ``rtl`` rests on random
+cycles.
+
 Three levels from one checkout, two at a time
 ---------------------------------------------
 
