@@ -20,6 +20,7 @@ module wake_tb;
   // LIMITS
   localparam real DRIVE_NS        = 0.5;     // inputs change this long after the clock edge
   localparam int  QUIET_CYCLES    = 300;     // idle stretch ahead of each wake event
+  localparam int  STOP_CYCLES     = 24;      // start of an idle stretch to the trunk's last edge
   localparam int  BEAT_CYCLES     = 2;       // wait of the first beat after an idle gap
   localparam int  LATENCY_CYCLES  = 6500;    // last beat to first result word
   localparam int  ACCESS_PCLK     = 40;      // wait for pready, also after presetn
@@ -141,6 +142,28 @@ module wake_tb;
 
   task automatic wait_cycles(input int count);
     repeat (count) next_cycle();
+  endtask
+
+  // TRUNK GATE
+  // The probe bound into the trunk gate's cell counts its rising edges.
+  int     trunk_probes = 0;
+  longint trunk_edges = 0;
+  longint trunk_last = 0;
+
+  // An idle stretch, in which the trunk must stop within STOP_CYCLES and stay stopped to its end.
+  // The term that outlives a case's last action the longest is the flush after presetn, about six
+  // pclk edges through the reset and acknowledge synchronizers and five clk edges back including
+  // the awake flop's extra edge, which makes 22 cycles. An SRAM read tail ends well before that.
+  task automatic quiet_stretch(input string what);
+    longint start = cycle;
+    longint edges;
+    wait_cycles(STOP_CYCLES);
+    edges = trunk_edges;
+    wait_cycles(QUIET_CYCLES - STOP_CYCLES);
+    if (trunk_edges != edges)
+      fail($sformatf("%s: trunk clock toggled %0d times after cycle %0d of an idle stretch, last at cycle %0d",
+                     what, trunk_edges - edges, STOP_CYCLES, trunk_last - start));
+    note($sformatf("%s: last trunk edge at cycle %0d", what, trunk_last - start));
   endtask
 
   // APB MASTER
@@ -312,9 +335,9 @@ module wake_tb;
     write_reg(THRESHOLD, config_words[1], "threshold");
     write_reg(CONTROL, 32'h1, "run");
     for (int k = 0; k < 2; k++) begin
-      wait_cycles(QUIET_CYCLES);
+      quiet_stretch("ahead of a withdrawn beat");
       withdrawn_beat(beats[32*k]);
-      wait_cycles(QUIET_CYCLES);
+      quiet_stretch("after a withdrawn beat");
       @(negedge clk);
       if (snap_ready !== 1'b0) fail("snap_ready is high after a quiet stretch, with the intake's clock stopped");
       next_cycle();
@@ -341,17 +364,17 @@ module wake_tb;
       note($sformatf("detection %0d: first beat waited %0d cycles, first word %0d cycles after the last beat",
                      k, first_wait, first_word - last_beat));
     end
-    wait_cycles(QUIET_CYCLES);
+    quiet_stretch("after the detections");
     check_idle("after the detections");
   endtask
 
   // CASE B: TWO ACCESSES IN A ROW ON AN IDLE ENGINE
   task automatic case_accesses();
-    wait_cycles(QUIET_CYCLES);
+    quiet_stretch("ahead of the first access");
     write_reg(THRESHOLD, 32'h1234_5678, "first access after a quiet stretch");
     check_reg(THRESHOLD, 32'h1234_5678, "second access in a row");
     for (int i = 0; i < 4; i++) begin
-      wait_cycles(QUIET_CYCLES);
+      quiet_stretch("between accesses");
       write_reg(LOADING, 32'h0010_2030 * (i + 1), "write after a quiet stretch");
       check_reg(LOADING, (32'h0010_2030 * (i + 1)) & 32'h00FF_FFFF, "read right after the write");
       check_capability("third access in a row");
@@ -361,11 +384,11 @@ module wake_tb;
   // CASE C: A CORE RESET WITH NO TRAFFIC, THEN AN ACCESS
   task automatic case_core_reset();
     write_reg(LOADING, 32'h00AB_CDEF, "loading before the reset");
-    wait_cycles(QUIET_CYCLES);
+    quiet_stretch("ahead of the core reset");
     rst_n = 1'b0;
     #(100.0);
     rst_n = 1'b1;
-    wait_cycles(QUIET_CYCLES);
+    quiet_stretch("after the core reset");
     check_capability("first access after the core reset");
     check_reg(LOADING, 32'h0, "LOADING after the core reset");
     write_reg(LOADING, 32'h0012_3456, "write after the core reset");
@@ -379,16 +402,16 @@ module wake_tb;
   task automatic case_apb_reset();
     write_reg(LOADING, 32'h0065_4321, "loading before presetn");
     write_reg(THRESHOLD, 32'h8765_4321, "threshold before presetn");
-    wait_cycles(QUIET_CYCLES);
+    quiet_stretch("ahead of presetn");
     @(posedge pclk);
     #(7.0);
     presetn = 1'b0;
     #(45.0);
     presetn = 1'b1;
-    wait_cycles(QUIET_CYCLES);
+    quiet_stretch("after presetn");
     check_reg(LOADING, 32'h0065_4321, "first access after presetn");
     check_reg(THRESHOLD, 32'h8765_4321, "second access after presetn");
-    wait_cycles(QUIET_CYCLES);
+    quiet_stretch("between accesses after presetn");
     @(posedge pclk);
     #(7.0);
     presetn = 1'b0;
@@ -432,7 +455,7 @@ module wake_tb;
     #(100.0);
     rst_n = 1'b1;
     relink();
-    wait_cycles(QUIET_CYCLES);
+    quiet_stretch("after the relink");
     march(idle_cycles, "idle engine");
     if (idle_cycles != awake_cycles)
       fail($sformatf("march from an idle engine took %0d cycles, %0d with the engine awake", idle_cycles, awake_cycles));
@@ -442,7 +465,7 @@ module wake_tb;
     check_reg(MBIST_FAIL_MAP, 32'h0, "fail map");
     #(2.1);
     mbist_mode = 1'b0;
-    wait_cycles(QUIET_CYCLES);
+    quiet_stretch("after mbist_mode fell");
     read_reg(STATUS, data, "status after BIST");
     if (data[3] !== 1'b0) fail($sformatf("STATUS reads %08h after mbist_mode fell", data));
     write_reg(TABLE_ADDR, 32'h155, "table address after BIST");
@@ -457,6 +480,7 @@ module wake_tb;
   initial begin
     void'($value$plusargs("case=%s", case_name));
     power_on_reset();
+    if (trunk_probes != 1) fail($sformatf("%0d trunk gates found by their instance name, expected 1", trunk_probes));
     case (case_name)
       "snapshot":   case_snapshot();
       "accesses":   case_accesses();
@@ -469,3 +493,28 @@ module wake_tb;
   end
 
 endmodule
+
+// Bound into every gating cell of the kit, because a flattened netlist keeps no path to the
+// trunk gate, only the cell's instance name. The probe counts only the trunk gate's edges.
+module wake_trunk_probe (
+  input wire gated_clk
+);
+
+  bit trunk = 1'b0;
+
+  initial begin
+    string path = $sformatf("%m");
+    for (int i = 0; i + 12 <= path.len(); i++)
+      if (path.substr(i, i + 11) == "u_trunk_gate") trunk = 1'b1;
+    if (trunk) wake_tb.trunk_probes++;
+  end
+
+  always @(posedge gated_clk)
+    if (trunk) begin
+      wake_tb.trunk_edges++;
+      wake_tb.trunk_last = wake_tb.cycle;
+    end
+
+endmodule
+
+bind sg13g2_slgcp_1 wake_trunk_probe u_wake_probe (.gated_clk(GCLK));
