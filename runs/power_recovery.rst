@@ -899,3 +899,53 @@ sign-off's power is at the typical corner.
    * - Placed cells
      - 54,008
      - 54,795 with 588 spares
+
+The clock tree of ``clk`` by role, from ``scripts/clock_tree_power.tcl`` on
+each routed layout joined with sign-off's power by instance. In the level,
+every root gate and all but 20 trunk buffers sit behind the trunk gate, so
+the listing counts them as gates and branch buffers. Cells are all cells of
+each role, and power is at full load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Role
+     - Release 1.1 cells
+     - Release 1.1 (mW)
+     - Release 1.3 cells
+     - Release 1.3 (mW)
+   * - trunk buffers
+     - 90
+     - 2.87
+     - 20
+     - 0.27
+   * - root gates (the trunk gate in 1.3)
+     - 46
+     - 0.18
+     - 1
+     - 0.01
+   * - other gates
+     - 115
+     - 0.22
+     - 170
+     - 0.43
+   * - branch buffers
+     - 413
+     - 5.02
+     - 532
+     - 4.10
+   * - leaf buffers
+     - 1,170
+     - 8.23
+     - 1,604
+     - 2.86
+   * - total
+     - 1,834
+     - 16.52
+     - 2,327
+     - 7.66
+
+The first report's breakdown script stops at the level on the hand-off
+tags, which it expects on the free-running clock and which now sit behind
+their own gates. Its other tables were read from that run.

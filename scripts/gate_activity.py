@@ -37,9 +37,14 @@ def groups(netlist_path, liberty_path, patterns):
     free = collections.defaultdict(set)
     clocks = {}
     flops = collections.Counter()
+    spares = []
     for name, (master, pins) in sorted(netlist.instances.items()):
         cell = cells.get(master)
         if cell is None or not cell.flop:
+            continue
+        # Spare flops have their clock tied until a fix takes them.
+        if name.startswith('spare_'):
+            spares.append(name)
             continue
         kind, where, inverted, _ = trace_back(netlist, cells, pins.get(cell.clock_pin, ''))
         if inverted or kind not in ('gate', 'port'):
@@ -56,6 +61,8 @@ def groups(netlist_path, liberty_path, patterns):
         clocks.setdefault(variable, set()).add(clock)
         if any(re.match(pattern, variable) for pattern in patterns):
             free[variable].add(variable)
+    if spares:
+        print(f'gate-activity: {len(spares)} spare flops left out, such as {spares[0]}')
     if not gated:
         raise Failure(f'no clock gate in {netlist_path}')
     for pattern in patterns:

@@ -94,6 +94,8 @@ def read_activity(path):
 
 
 def unit_of(name):
+    if name.startswith('spare_'):
+        return 'spare cells'
     return name.split('.', 1)[0] if '.' in name else None
 
 
@@ -190,6 +192,8 @@ def kind_of(name, tree):
         return 'repair buffers'
     if HOLD.match(name):
         return 'hold buffers'
+    if name.startswith('spare_'):
+        return 'spare cells'
     return None
 
 
