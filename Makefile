@@ -93,7 +93,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # LAYOUT
 # Each stage reads the database of the one before and writes its own.
-FLOW_COMMON := flow/settings.tcl $(FLOW_SDC) tools/tools.mk $(LEVEL_SETTINGS)
+FLOW_COMMON := flow/settings.tcl flow/spare_cells.tcl $(FLOW_SDC) tools/tools.mk $(LEVEL_SETTINGS)
 $(LAYOUT_DIR)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl $(FLOORPLAN_PINS) $(FLOW_COMMON) FORCE
 	$(refresh_hash)
 $(LAYOUT_DIR)/scan_swap.sha: $(LAYOUT_DIR)/floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
