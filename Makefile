@@ -50,6 +50,7 @@ LEVEL_SETTINGS := flow/settings_lp.tcl
 # The wake cases of the trunk gate and the spare cells are checked at this
 # level.
 LEVEL_CHECKS := wake spares
+HANDOFF_POWER_CORNERS := slow fast
 else ifneq ($(LEVEL),$(DESIGN))
 $(error LEVEL is $(DESIGN), $(GRADE) or $(LP), not $(LEVEL))
 endif
@@ -338,13 +339,17 @@ power-recovery: $(RECOVERY_DIR)/breakdown.txt $(foreach run,full_load.typ full_l
 # The power reports pick their netlist when make starts, so they are made by
 # a second make once the routed netlist exists.
 HANDOFF_DIR := $(BUILD)/handoff
+# Releases 1.1 and 1.3 hand off their power reports at the slow and fast
+# corners as well as at the typical one.
+HANDOFF_POWER_CORNERS ?=
 HANDOFF_FILES := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v \
 	$(foreach corner,$(CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef $(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
 	$(VIEW_DIR)/$(DESIGN).lef $(foreach mode,func shift mbist,$(SDC_DIR)/$(mode).sdc) \
-	$(foreach run,full_load quarter idle,$(POWER_DIR)/$(run).rpt)
+	$(foreach run,full_load quarter idle,$(POWER_DIR)/$(run).rpt \
+		$(foreach corner,$(HANDOFF_POWER_CORNERS),$(POWER_DIR)/$(run).$(corner).rpt))
 
 handoff: gds views
-	$(MAKE) power-ratios
+	$(MAKE) power-ratios $(if $(HANDOFF_POWER_CORNERS),power-corners)
 	@for report in $(filter %.rpt,$(HANDOFF_FILES)); do \
 		grep -q '^design $(DESIGN), netlist final,' $$report || { echo "$$report is not from the routed netlist"; exit 1; }; \
 	done
@@ -673,7 +678,7 @@ eco1: $(ECO1_LAYOUT)/final.odb
 # clock-tree stage, so only the final layout checks and the routed picture
 # apply to it.
 ECO1_SETTINGS = LEVEL=$(DESIGN) BUILD=$(ECO1_DIR) RTL="$(ECO1_RTL)" BENCH=$(ECO1_BENCH) SIGNOFF_CONFIG=$(ECO1_CONFIG) \
-	PENDING_KEY=$(DESIGN)_eco1 RELEASE_BUILD=$(RELEASE_BUILD) ECO1_DIR=$(ECO1_DIR)
+	PENDING_KEY=$(DESIGN)_eco1 RELEASE_BUILD=$(RELEASE_BUILD) ECO1_DIR=$(ECO1_DIR) HANDOFF_POWER_CORNERS="slow fast"
 ECO1_CHECKS := check-floorplan-final clock-tree-final four-state scan-shift gating sram-enable power-ratios density
 
 eco1-gds: eco1
