@@ -488,6 +488,31 @@ wake:
 	test -z "$$missed"; status=$$?; \
 	$(call record_check,wake,$(CHECKS_DIR)/wake/wake.log)
 
+# Which wake case each run of the release bench reaches: every run of the
+# level's bench, unchanged, under tests/wake_cover_top.sv, which counts the
+# wake events that find the trunk clock stopped. It records what covers each
+# case beside the wake check, and fails when a run fails, finds no trunk
+# gate or prints no count.
+WAKE_COVER_DIR := $(BUILD)/wake_cover
+.PHONY: wake-cover
+wake-cover: $(BUILD)/design.json tests/wake_cover_top.sv
+	@rm -rf $(WAKE_COVER_DIR) && mkdir -p $(WAKE_COVER_DIR)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $< \
+		> $(WAKE_COVER_DIR)/runs.txt || exit 1; \
+	failed=; while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | sed 's/^+test=//; s/ .*//'); \
+		echo "$$plusargs $(BENCH_PERIOD)" | tr ' ' '\n' > $(WAKE_COVER_DIR)/run.f; \
+		$(call simulate_check,$(WAKE_COVER_DIR),wake_cover_top,$(RTL) $(BENCH) tests/wake_cover_top.sv,rtl,$(WAKE_COVER_DIR)/run.f,$(CHECK_SECONDS)); \
+		run=$$?; mv $(WAKE_COVER_DIR)/simulation.log $(WAKE_COVER_DIR)/$$name.log; \
+		count=$$(grep -m1 '^wake-cover: ' $(WAKE_COVER_DIR)/$$name.log); \
+		if [ $$run -eq 0 ] && grep -q '^BENCH PASS' $(WAKE_COVER_DIR)/$$name.log && [ -n "$$count" ]; then \
+			printf '%-14s %s\n' $$name "$${count#wake-cover: }"; \
+		else \
+			printf '%-14s %s\n' $$name "failed (exit status $$run), see $(WAKE_COVER_DIR)/$$name.log"; failed="$$failed $$name"; \
+		fi; \
+	done < $(WAKE_COVER_DIR)/runs.txt; \
+	if [ -n "$$failed" ]; then echo "wake-cover FAIL:$$failed"; exit 1; fi
+
 # SPARE CELLS
 # The spares of the routed DEF against the places that the flow recorded as
 # it inserted them. make spare-places writes their list for the integration
