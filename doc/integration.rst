@@ -934,11 +934,17 @@ slower than release 1.1's.
      - the same
 
 The CFAR block's and the point-cloud buffer's flops must be balanced to the
-new insertion delay, about 2.7 ns at the slow corner against 2.2 ns for
-release 1.1. The hand-off folder holds the power reports of the three runs
-at the typical corner and, as ``*.slow.rpt`` and ``*.fast.rpt``, at the
-other two. The supply current at full load falls with the power, so the
-drop and the pads' current stay inside what release 1.1 needed.
+new insertion delay. Opened in an empty top (``make handoff-open-lp``),
+the slow view puts ``clk`` at the block's pins 2.478 to 2.978 ns after the
+port, so the SoC's flops sit at 2.728 ns against 2.229 ns for release 1.1
+(``make handoff-open-eco1``), and at 1.115 ns against 0.931 ns at the fast
+corner. Every interface then has positive setup and hold slack, the least
+1.102 ns of setup (test out) and 0.357 ns of hold (results out) at the slow
+corner. ``pclk`` sits at 0.994 ns. The hand-off folders of releases 1.1
+and 1.3 hold the power reports of the three runs at the typical corner
+and, as ``*.slow.rpt`` and ``*.fast.rpt``, at the other two. The supply
+current at full load falls with the power, so the drop and the pads'
+current stay inside what release 1.1 needed.
 
 Spare cells
 ~~~~~~~~~~~

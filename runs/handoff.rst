@@ -357,3 +357,59 @@ Not looked at
   and its coupling to the wires are in "Metal fill and density".
 - TopMetal2 over the block was not checked from the SoC's side. The block
   draws none, and the kit's minimum of 25% (TM2.c) is left to the SoC.
+
+Release 1.3, the low-power base
+-------------------------------
+
+We ran ``make handoff-open-lp`` and ``make abstract-lp`` with
+``THREADS=8`` on a build of commit 7fd4fcf in the working checkout, whose
+routed DEF is byte for byte the signed-off one (SHA-256 beginning
+``d7384c94``), and ``make handoff-open-eco1`` on the same checkout for
+release 1.1's figures. The folder holds the files listed above and the
+nine power reports, full load, quarter rate and idle at the slow, typical
+and fast corners. The abstract comparison printed ``lef PASS: outline
+2156.64x1589.36 um and 226 pins in the same order, layers and shapes``
+against release 1.1's, and the GDS comparison ``gds-pins PASS: outline and
+all 226 pins agree``.
+
+The clock latency at the block's pins is later than release 1.1's, because
+the tree's buffers are sized to their loads and the trunk gate stands
+ahead of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``clk`` at the block's pins
+     - Release 1.1
+     - Release 1.3
+   * - slow view, rise
+     - 2.059 to 2.400 ns
+     - 2.478 to 2.978 ns
+   * - fast view, rise
+     - 0.843 to 1.019 ns
+     - 1.016 to 1.213 ns
+   * - SoC flops placed at (slow, fast)
+     - 2.229, 0.931 ns
+     - 2.728, 1.115 ns
+
+With the SoC's flops balanced to the block's insertion delay, the slack in
+ns at the slow corner was:
+
+.. code-block:: text
+
+    interface           ports      setup       hold  worst setup endpoint
+    snapshots in           50      1.598      0.533  u_block/snap_valid
+    snapshots out           1      1.265      0.571  snap_ready
+    results in              1      1.220      0.562  u_block/res_ready
+    results out            66      2.188      0.357  res_data[33]
+    APB in                 47      8.066      0.385  u_block/psel
+    APB out                34     10.401      0.435  prdata[1]
+    scan in                 8      2.846      0.480  u_block/scan_in[0]
+    test out               10      1.102      0.685  scan_out[2]
+    resets, BIST mode       3      6.358    untimed  u_block/rst_n
+    interfaces with a negative slack: 0
+
+At the fast corner hold was least at the APB inputs, 0.119 ns, and no
+interface had a negative slack in either reading. The typical view was not
+opened, as for release 1.0.

@@ -803,6 +803,49 @@ latency and has 1.23 ns of setup slack at the slow corner and 2.99 ns of
 hold at the fast one. The gate itself takes 0.21 ns of the slow insertion
 delay, 7% of it.
 
+Wake cases and the runs that cover them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wake check (``make wake-lp``, ``tests/wake_tb.sv``) runs each case from
+an idle engine after a 300-cycle quiet stretch and checks that the trunk
+clock stopped within 24 cycles of it. It passed 5 of 5 in the recorded
+sign-off. To see which runs of the release bench reach the same cases, we
+ran ``make wake-cover-lp`` on a build of commit 840d691: every run of the
+level's bench, unchanged, under a wrapper that counts the wake events
+finding the trunk clock stopped for at least 4 cycles. Every run ended
+``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Wake case
+     - Wake check
+     - Release bench runs that reach it (events)
+   * - Snapshot beat after an idle gap
+     - ``snapshot``
+     - ``quarter`` (5), ``latency``, ``backpressure``, ``registers``,
+       ``gap``, ``reset_ratio`` (1 each)
+   * - Two accesses in a row on an idle engine
+     - ``accesses``
+     - ``reset_pclk`` (6), ``reset_clk`` (3), ``backpressure`` (2),
+       ``quarter``, ``idle``, ``registers``, ``errors`` (1 each)
+   * - Core reset with no traffic, then an access
+     - ``core_reset``
+     - ``reset_clk`` (1)
+   * - presetn alone on an idle engine, then an access
+     - ``apb_reset``
+     - ``reset_pclk`` (2)
+   * - ``mbist_mode`` rising on an idle engine
+     - ``bist``
+     - none: in ``mbist`` the trunk clock ran within 4 cycles of the
+       mode rising
+
+The BIST case is covered by the wake check alone. ``workload`` reaches no
+case, since the engine never goes idle in it. The same rule on release
+1.1's RTL, which has no trunk gate, failed every run with ``wake-cover
+FAIL: 0 trunk gates found by their instance name, expected 1``.
+
 Repair and hold
 ~~~~~~~~~~~~~~~
 
