@@ -19,33 +19,29 @@ LP_DIR := build/$(LP)
 LP_SRC := $(LP_DIR)/src
 LP_RTL := $(addprefix $(LP_SRC)/,$(sort $(wildcard rtl/*.v)))
 LP_BENCH := $(LP_SRC)/tb/$(DESIGN)_tb.sv
+# The grade and the base share their layout of the build: a folder, the
+# constraints, the sign-off configuration and the pending rows under the
+# level's name, the cell Liberty that sign-off reads, release 1.1's pins, so
+# that ECO 1 is built first, and a last sizing stage on the routed database,
+# as flow/settings.tcl says.
+ifneq ($(filter $(LEVEL),$(GRADE) $(LP)),)
+BUILD ?= build/$(LEVEL)
+SDC_DIR ?= constraints/$(LEVEL)
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+PENDING_KEY ?= $(LEVEL)
+RELEASE_BUILD ?= build/$(DESIGN)
+CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FINAL_FROM := fix
+FLOORPLAN_PINS := $(ECO1_DIR)/layout/final.def
+endif
 ifeq ($(LEVEL),$(GRADE))
-BUILD ?= build/$(GRADE)
 RTL ?= $(ECO1_RTL)
 BENCH ?= $(ECO1_BENCH)
-SDC_DIR ?= constraints/$(GRADE)
-SIGNOFF_CONFIG ?= signoff/$(GRADE).toml
-PENDING_KEY ?= $(GRADE)
-RELEASE_BUILD ?= build/$(DESIGN)
-CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # The bench's own runs take the grade's clock too.
 BENCH_PERIOD ?= +period_ns=$(GRADE_PERIOD_NS)
-# The grade's routed database passes a stage that sizes the drivers still
-# past a limit, as flow/settings.tcl says.
-FINAL_FROM := fix
-# The grade's pins are release 1.1's, so ECO 1 is built first.
-FLOORPLAN_PINS := $(ECO1_DIR)/layout/final.def
 else ifeq ($(LEVEL),$(LP))
-BUILD ?= $(LP_DIR)
 RTL ?= $(LP_RTL)
 BENCH ?= $(LP_BENCH)
-SDC_DIR ?= constraints/$(LP)
-SIGNOFF_CONFIG ?= signoff/$(LP).toml
-PENDING_KEY ?= $(LP)
-RELEASE_BUILD ?= build/$(DESIGN)
-CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-FINAL_FROM := fix
-FLOORPLAN_PINS := $(ECO1_DIR)/layout/final.def
 LEVEL_SETTINGS := flow/settings_lp.tcl
 # The wake cases of the trunk gate and the spare cells are checked at this
 # level.
@@ -139,7 +135,7 @@ $(LAYOUT_DIR)/unfilled.gds: $(LAYOUT_DIR)/final.def scripts/stream_gds.py tools/
 # The fill keeps farther from clock nets and from the nets of setup paths
 # with less slack than this at the slow corner (ns).
 FILL_CRITICAL_SLACK := 0.4
-$(LAYOUT_DIR)/critical_nets.txt: $(LAYOUT_DIR)/final.odb scripts/critical_nets.tcl Makefile
+$(LAYOUT_DIR)/critical_nets.txt: $(LAYOUT_DIR)/final.odb scripts/critical_nets.tcl scripts/routed_corner.tcl Makefile
 	CORNER=slow SLACK=$(FILL_CRITICAL_SLACK) REPORT=$@ $(call layout,scripts/critical_nets.tcl,$(LAYOUT_DIR)/critical_nets.log,)
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/unfilled.gds $(LAYOUT_DIR)/critical_nets.txt scripts/fill_gds.py
 	python3 scripts/fill_gds.py --input $< --output $(@:.gds=.new.gds) --summary $(LAYOUT_DIR)/fill.txt \
@@ -474,7 +470,7 @@ wake:
 	@rm -rf $(CHECKS_DIR)/wake && mkdir -p $(CHECKS_DIR)/wake
 	@missed=; for case in $(WAKE_CASES); do \
 		echo +case=$$case > $(CHECKS_DIR)/wake/case.f; \
-		$(call simulate_check,$(CHECKS_DIR)/wake,wake_tb,$(RTL) tests/wake_tb.sv,rtl,$(CHECKS_DIR)/wake/case.f,$(CHECK_SECONDS)); \
+		$(call simulate_check,$(CHECKS_DIR)/wake,wake_tb,$(RTL) tests/trunk_probe.sv tests/wake_tb.sv,rtl,$(CHECKS_DIR)/wake/case.f,$(CHECK_SECONDS)); \
 		run=$$?; mv $(CHECKS_DIR)/wake/simulation.log $(CHECKS_DIR)/wake/$$case.log; \
 		verdict=$$(grep -m1 "^wake_tb $$case \(PASS\|FAIL\):" $(CHECKS_DIR)/wake/$$case.log); \
 		echo "$${verdict:-wake_tb $$case FAIL: not run (exit status $$run)}"; \
@@ -495,14 +491,14 @@ wake:
 # gate or prints no count.
 WAKE_COVER_DIR := $(BUILD)/wake_cover
 .PHONY: wake-cover
-wake-cover: $(BUILD)/design.json tests/wake_cover_top.sv
+wake-cover: $(BUILD)/design.json tests/trunk_probe.sv tests/wake_cover_top.sv
 	@rm -rf $(WAKE_COVER_DIR) && mkdir -p $(WAKE_COVER_DIR)
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $< \
 		> $(WAKE_COVER_DIR)/runs.txt || exit 1; \
 	failed=; while read -r plusargs; do \
 		name=$$(echo "$$plusargs" | sed 's/^+test=//; s/ .*//'); \
 		echo "$$plusargs $(BENCH_PERIOD)" | tr ' ' '\n' > $(WAKE_COVER_DIR)/run.f; \
-		$(call simulate_check,$(WAKE_COVER_DIR),wake_cover_top,$(RTL) $(BENCH) tests/wake_cover_top.sv,rtl,$(WAKE_COVER_DIR)/run.f,$(CHECK_SECONDS)); \
+		$(call simulate_check,$(WAKE_COVER_DIR),wake_cover_top,$(RTL) $(BENCH) tests/trunk_probe.sv tests/wake_cover_top.sv,rtl,$(WAKE_COVER_DIR)/run.f,$(CHECK_SECONDS)); \
 		run=$$?; mv $(WAKE_COVER_DIR)/simulation.log $(WAKE_COVER_DIR)/$$name.log; \
 		count=$$(grep -m1 '^wake-cover: ' $(WAKE_COVER_DIR)/$$name.log); \
 		if [ $$run -eq 0 ] && grep -q '^BENCH PASS' $(WAKE_COVER_DIR)/$$name.log && [ -n "$$count" ]; then \
@@ -546,7 +542,7 @@ CLOSURE_ACTIVITY := $(wildcard $(POWER_DIR)/full_load.saif)
 CLOSURE_REPORTS := $(foreach corner,slow fast typ,$(CLOSURE_DIR)/timing_$(corner).rpt) \
 	$(CLOSURE_DIR)/channels.rpt $(CLOSURE_DIR)/cells.rpt $(CLOSURE_DIR)/ir.rpt
 
-$(CLOSURE_DIR)/timing_%.rpt: $(LAYOUT_DIR)/final.odb scripts/closure_timing.tcl flow/settings.tcl $(FLOW_SDC)
+$(CLOSURE_DIR)/timing_%.rpt: $(LAYOUT_DIR)/final.odb scripts/closure_timing.tcl scripts/routed_corner.tcl flow/settings.tcl $(FLOW_SDC)
 	@mkdir -p $(@D)
 	CORNER=$* REPORT=$@ $(call layout,scripts/closure_timing.tcl,$(CLOSURE_DIR)/timing_$*.log,)
 
@@ -599,7 +595,7 @@ path-classes: $(foreach stage,scan_stitch cts final,$(BUILD)/reports/paths_$(sta
 # The enable path of a level's trunk gate and the gate's part of the
 # insertion delay, at one corner a session.
 .PHONY: trunk-gate
-$(CLOSURE_DIR)/trunk_gate_%.rpt: $(LAYOUT_DIR)/final.odb scripts/trunk_gate.tcl flow/settings.tcl $(FLOW_SDC)
+$(CLOSURE_DIR)/trunk_gate_%.rpt: $(LAYOUT_DIR)/final.odb scripts/trunk_gate.tcl scripts/routed_corner.tcl flow/settings.tcl $(FLOW_SDC)
 	@mkdir -p $(@D)
 	CORNER=$* REPORT=$@ $(call layout,scripts/trunk_gate.tcl,$(CLOSURE_DIR)/trunk_gate_$*.log,)
 trunk-gate: $(CLOSURE_DIR)/trunk_gate_slow.rpt $(CLOSURE_DIR)/trunk_gate_fast.rpt

@@ -1,16 +1,7 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
-set_thread_count $threads
+source [file join [file dirname [info script]] routed_corner.tcl]
 
 # One corner a session, as sign-off times it: slow for setup, fast for hold,
 # and typical for the clock latency alone.
-set name $::env(CORNER)
-set report $::env(REPORT)
-read_libraries [list $name]
-read_db $build/final.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef -corner $name $build/final.$name.spef
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -309,7 +300,9 @@ if {$name eq "fast"} {
 
 # CLOCK-GATE ENABLES
 # A gate whose clock comes from another gate, through buffers or not, is a
-# leaf gate; one fed from the ungated tree is a root gate.
+# leaf gate; one fed from the ungated tree is a root gate. A level's idle
+# trunk gate, ahead of the whole tree, counts as part of that tree, and the
+# units of the low-power base's own gates appear where it has them.
 set units {
     intake      {u_intake.}
     covariance  {u_cov.}
@@ -323,6 +316,8 @@ set units {
     sequencer   {u_scan.}
     SRAM        {u_intake_ram u_cov_ram u_factor_ram u_steer_ram u_spectrum_ram}
     bridge      {u_bridge.}
+    hand-off    {u_cov_flags. u_factor_flags. u_spectrum_flags.}
+    trunk       {u_trunk_gate.}
 }
 
 proc gate_level {inst} {
@@ -334,7 +329,11 @@ proc gate_level {inst} {
         }
         if {$driver eq ""} { return root }
         set master [[$driver getMaster] getName]
-        if {[string match sg13g2_*lgcp_* $master]} { return leaf }
+        if {[string match sg13g2_*lgcp_* $master]} {
+            if {[plain [$driver getName]] ne $::cts(trunk_gate)} { return leaf }
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
         if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
             error "clock of [plain [$inst getName]] comes from $master"
         }
@@ -373,6 +372,7 @@ if {$name eq "slow"} {
                 set worst($level) [list $slack $gate_name]
             }
         }
+        if {$count(root) + $count(leaf) == 0} continue
         foreach level {root leaf} {
             if {![llength $worst($level)]} { set worst($level) {- -} }
         }

@@ -1,18 +1,10 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
-set_thread_count $threads
+source [file join [file dirname [info script]] routed_corner.tcl]
 
 # Nets that the fill keeps farther from: every clock net, and every net on a
 # setup path with less than the given slack. Fill only slows a data path,
 # which hold can spare, so hold is guarded through the clock nets alone.
-set name $::env(CORNER)
 set kind [expr {$name eq "fast" ? "min" : "max"}]
 set limit $::env(SLACK)
-read_libraries [list $name]
-read_db $build/final.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef -corner $name $build/final.$name.spef
 
 set nets [dict create]
 foreach net [get_nets -hierarchical *] {

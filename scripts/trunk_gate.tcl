@@ -1,16 +1,7 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
-set_thread_count $threads
+source [file join [file dirname [info script]] routed_corner.tcl]
 
 # The trunk gate's enable path and its part of the insertion delay, on the
 # routed layout at one corner.
-set name $::env(CORNER)
-set report $::env(REPORT)
-read_libraries [list $name]
-read_db $build/final.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef -corner $name $build/final.$name.spef
 
 if {$cts(trunk_gate) eq ""} { error "level $level has no trunk gate" }
 if {![llength [get_cells -quiet $cts(trunk_gate)]]} { error "no trunk gate $cts(trunk_gate) in the layout" }

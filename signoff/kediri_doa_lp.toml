@@ -31,7 +31,7 @@ workload = "test=workload"
 # and mutants beside the locked bench.
 [[extra_bench]]
 top = "wake_tb"
-files = ["tests/wake_tb.sv"]
+files = ["tests/trunk_probe.sv", "tests/wake_tb.sv"]
 plusargs = ["+case=snapshot", "+case=accesses", "+case=core_reset", "+case=apb_reset", "+case=bist"]
 
 # MODES

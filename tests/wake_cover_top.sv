@@ -17,14 +17,10 @@ module wake_cover_top;
 
   kediri_doa_tb bench ();
 
-  int     trunk_probes = 0;
-  longint trunk_last = 0;
-  longint cycle = 0;
-
-  always @(posedge bench.clk) cycle++;
-
+  // The probe bound into the trunk gate's cell (tests/trunk_probe.sv) keeps
+  // the time of its last rising edge.
   function automatic bit stopped();
-    return cycle - trunk_last >= STOPPED_CYCLES;
+    return $realtime - trunk_probe_pkg::last_ns >= STOPPED_CYCLES * bench.period_ns;
   endfunction
 
   int n_snapshot = 0, n_accesses = 0, n_core_reset = 0, n_apb_reset = 0, n_bist = 0;
@@ -67,8 +63,8 @@ module wake_cover_top;
 
   initial begin
     #1;
-    if (trunk_probes != 1) begin
-      $display("wake-cover FAIL: %0d trunk gates found by their instance name, expected 1", trunk_probes);
+    if (trunk_probe_pkg::probes != 1) begin
+      $display("wake-cover FAIL: %0d trunk gates found by their instance name, expected 1", trunk_probe_pkg::probes);
       $fatal(1);
     end
   end
@@ -78,25 +74,3 @@ module wake_cover_top;
              n_snapshot, n_accesses, n_core_reset, n_apb_reset, n_bist);
 
 endmodule
-
-// Bound into every gating cell of the kit; only the trunk gate's instance
-// name marks the one whose edges are counted.
-module wake_cover_probe (
-  input wire gated_clk
-);
-
-  bit trunk = 1'b0;
-
-  initial begin
-    string path = $sformatf("%m");
-    for (int i = 0; i + 12 <= path.len(); i++)
-      if (path.substr(i, i + 11) == "u_trunk_gate") trunk = 1'b1;
-    if (trunk) wake_cover_top.trunk_probes++;
-  end
-
-  always @(posedge gated_clk)
-    if (trunk) wake_cover_top.trunk_last = wake_cover_top.cycle;
-
-endmodule
-
-bind sg13g2_slgcp_1 wake_cover_probe u_wake_cover_probe (.gated_clk(GCLK));

@@ -49,39 +49,14 @@ module wake_tb;
   wire         pready;
   wire         pslverr;
   logic        mbist_mode = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'h0;
   wire  [7:0]  scan_out;
   wire         mbist_done;
   wire         mbist_fail;
 
-  kediri_doa dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .snap_valid (snap_valid),
-    .snap_ready (snap_ready),
-    .snap_data  (snap_data),
-    .snap_last  (snap_last),
-    .res_valid  (res_valid),
-    .res_ready  (res_ready),
-    .res_data   (res_data),
-    .res_last   (res_last),
-    .pclk       (pclk),
-    .presetn    (presetn),
-    .psel       (psel),
-    .penable    (penable),
-    .pwrite     (pwrite),
-    .paddr      (paddr),
-    .pwdata     (pwdata),
-    .prdata     (prdata),
-    .pready     (pready),
-    .pslverr    (pslverr),
-    .test_mode  (1'b0),
-    .scan_en    (1'b0),
-    .scan_in    (8'h0),
-    .scan_out   (scan_out),
-    .mbist_mode (mbist_mode),
-    .mbist_done (mbist_done),
-    .mbist_fail (mbist_fail)
-  );
+  kediri_doa dut (.*);
 
   // CLOCKS
   // The APB clock starts at an odd offset, so its edges walk across those of clk.
@@ -145,25 +120,24 @@ module wake_tb;
   endtask
 
   // TRUNK GATE
-  // The probe bound into the trunk gate's cell counts its rising edges.
-  int     trunk_probes = 0;
-  longint trunk_edges = 0;
-  longint trunk_last = 0;
+  // The probe bound into the trunk gate's cell (tests/trunk_probe.sv) counts its rising edges.
 
   // An idle stretch, in which the trunk must stop within STOP_CYCLES and stay stopped to its end.
   // The term that outlives a case's last action the longest is the flush after presetn, about six
   // pclk edges through the reset and acknowledge synchronizers and five clk edges back including
   // the awake flop's extra edge, which makes 22 cycles. An SRAM read tail ends well before that.
   task automatic quiet_stretch(input string what);
-    longint start = cycle;
+    realtime start_ns = $realtime;
     longint edges;
+    int last;
     wait_cycles(STOP_CYCLES);
-    edges = trunk_edges;
+    edges = trunk_probe_pkg::edges;
     wait_cycles(QUIET_CYCLES - STOP_CYCLES);
-    if (trunk_edges != edges)
+    last = $rtoi((trunk_probe_pkg::last_ns - start_ns) / period_ns + 0.5);
+    if (trunk_probe_pkg::edges != edges)
       fail($sformatf("%s: trunk clock toggled %0d times after cycle %0d of an idle stretch, last at cycle %0d",
-                     what, trunk_edges - edges, STOP_CYCLES, trunk_last - start));
-    note($sformatf("%s: last trunk edge at cycle %0d", what, trunk_last - start));
+                     what, trunk_probe_pkg::edges - edges, STOP_CYCLES, last));
+    note($sformatf("%s: last trunk edge at cycle %0d", what, last));
   endtask
 
   // APB MASTER
@@ -399,24 +373,24 @@ module wake_tb;
   // CASE D: PRESETN ALONE ON AN IDLE ENGINE, THEN AN ACCESS
   // Registers keep their values. The second reset is followed at once by an access, which
   // waits for the flush.
+  task automatic pulse_presetn();
+    @(posedge pclk);
+    #(7.0);
+    presetn = 1'b0;
+    #(45.0);
+    presetn = 1'b1;
+  endtask
+
   task automatic case_apb_reset();
     write_reg(LOADING, 32'h0065_4321, "loading before presetn");
     write_reg(THRESHOLD, 32'h8765_4321, "threshold before presetn");
     quiet_stretch("ahead of presetn");
-    @(posedge pclk);
-    #(7.0);
-    presetn = 1'b0;
-    #(45.0);
-    presetn = 1'b1;
+    pulse_presetn();
     quiet_stretch("after presetn");
     check_reg(LOADING, 32'h0065_4321, "first access after presetn");
     check_reg(THRESHOLD, 32'h8765_4321, "second access after presetn");
     quiet_stretch("between accesses after presetn");
-    @(posedge pclk);
-    #(7.0);
-    presetn = 1'b0;
-    #(45.0);
-    presetn = 1'b1;
+    pulse_presetn();
     write_reg(THRESHOLD, 32'h0F0F_F0F0, "access at once after presetn");
     check_reg(THRESHOLD, 32'h0F0F_F0F0, "read after presetn");
     check_idle("after presetn");
@@ -480,7 +454,8 @@ module wake_tb;
   initial begin
     void'($value$plusargs("case=%s", case_name));
     power_on_reset();
-    if (trunk_probes != 1) fail($sformatf("%0d trunk gates found by their instance name, expected 1", trunk_probes));
+    if (trunk_probe_pkg::probes != 1)
+      fail($sformatf("%0d trunk gates found by their instance name, expected 1", trunk_probe_pkg::probes));
     case (case_name)
       "snapshot":   case_snapshot();
       "accesses":   case_accesses();
@@ -493,28 +468,3 @@ module wake_tb;
   end
 
 endmodule
-
-// Bound into every gating cell of the kit, because a flattened netlist keeps no path to the
-// trunk gate, only the cell's instance name. The probe counts only the trunk gate's edges.
-module wake_trunk_probe (
-  input wire gated_clk
-);
-
-  bit trunk = 1'b0;
-
-  initial begin
-    string path = $sformatf("%m");
-    for (int i = 0; i + 12 <= path.len(); i++)
-      if (path.substr(i, i + 11) == "u_trunk_gate") trunk = 1'b1;
-    if (trunk) wake_tb.trunk_probes++;
-  end
-
-  always @(posedge gated_clk)
-    if (trunk) begin
-      wake_tb.trunk_edges++;
-      wake_tb.trunk_last = wake_tb.cycle;
-    end
-
-endmodule
-
-bind sg13g2_slgcp_1 wake_trunk_probe u_wake_probe (.gated_clk(GCLK));
