@@ -5,14 +5,11 @@ import re
 import sys
 
 from gate_netlist import NetlistError, read_liberty, read_netlist, trace_back
+from report_lines import ReportError as Failure, read_lines
 
 SCOPE = 'bench.dut'
 WINDOW = re.compile(r'^GATE window ([0-9.]+) ([0-9.]+) cycles (\d+)$')
 COUNT = re.compile(r'^GATE (\S+) flops (\d+) open (\d+) loads (\d+)$')
-
-
-class Failure(Exception):
-    pass
 
 
 def register(flop):
@@ -95,11 +92,7 @@ def write_groups(entries, path):
 
 # TABLE
 def table(log_path, limit):
-    try:
-        with open(log_path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise Failure(str(error))
+    lines = read_lines(log_path)
     if 'BENCH PASS' not in lines:
         raise Failure(f'{log_path} has no BENCH PASS')
     window = None

@@ -6,6 +6,7 @@ import re
 import sys
 
 from gate_netlist import NetlistError, read_liberty, read_netlist
+from report_lines import ReportError as Failure, read_lines
 
 GROUPS = ('sequential', 'combinational', 'clock', 'macro')
 REPAIR = re.compile(r'^(rebuffer|fanout|load_slew|remap|max_cap|wire)\d+$')
@@ -26,16 +27,8 @@ GATE_COUNT = re.compile(r'^GATE (\S+) flops \d+ open (\d+) loads (\d+)$')
 BROADCAST = re.compile(r'^u_scan\.gen_copy\[\d+\]\.broadcast')
 
 
-class Failure(Exception):
-    pass
-
-
 def read_table(path, columns):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise Failure(str(error))
+    lines = read_lines(path)
     if not lines or lines[0].split('\t') != columns:
         raise Failure(f'{path}: header is not {" ".join(columns)}')
     rows = []
@@ -76,11 +69,7 @@ def read_clock_tree(path):
 
 def read_activity(path):
     """Open and load cycles of each group that the gate monitor counted."""
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise Failure(str(error))
+    lines = read_lines(path)
     counts = {}
     for line in lines:
         if line.startswith('GATE ') and not line.startswith('GATE window '):
