@@ -798,10 +798,17 @@ at idle and saves nothing at full load. Eighteen flops stay ahead of it on
 snapshot sampler, the register file's handshake flops and synchronizers,
 and the awake flop. The specification writes out its enable.
 
-The trunk gate's enable path (``make trunk-gate-lp``) starts at leaf
-latency and has 1.23 ns of setup slack at the slow corner and 2.99 ns of
-hold at the fast one. The gate itself takes 0.21 ns of the slow insertion
-delay, 7% of it.
+The trunk gate's enable path (``make trunk-gate-lp`` on the signed-off
+layout, with the script as of commit 840d691 and again once its timing
+session had moved into ``scripts/routed_corner.tcl``, with the same
+output) starts at a leaf, the core
+reset's synchronizer at 2.785 ns of clock latency, and ends at the gate,
+which the clock reaches after 0.197 ns. It has 0.871 ns of setup slack at
+the slow corner and 1.173 ns of hold at the fast one. The gate takes
+0.216 ns of the latest register's derated 3.121 ns at the slow corner,
+6.9%, and 0.095 of 1.270 ns at the fast one. An earlier record gave 1.23
+and 2.99 ns for this path; those figures came from the tree of b517153,
+before the spares and the buf_4 branches, and are replaced here.
 
 Wake cases and the runs that cover them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

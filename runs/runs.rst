@@ -181,3 +181,33 @@ the synthesized count.
      - 1,692,166
      - 43,667
      - ``grade150.rst``, ``signoff.rst``
+   * - low-power base, no change (release 1.1's RTL, buf_16 tree)
+     - final (flow)
+     - +0.19 (flow)
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 1,688,362
+     - 43,289
+     - ``power_recovery.rst``
+   * - low-power base with spares, buf_8 above the leaves (270b0bd)
+     - sign-off power step (50.54 mW, over the goal); run stopped
+     - +0.20 (flow)
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 1,658,103
+     - 42,994
+     - ``power_recovery.rst``, ``signoff.rst``
+   * - low-power base, buf_4 above the leaves (98f2925)
+     - sign-off (PASS)
+     - +0.236 (sign-off)
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 1,650,428
+     - 42,994
+     - ``power_recovery.rst``, ``signoff.rst``, ``release.rst``

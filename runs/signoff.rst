@@ -1,6 +1,41 @@
 Sign-off
 ========
 
+Four levels from one clean clone
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a fresh clone of
+f229c02 built release 1.0, ECO 1 on its database, the 150 MHz grade and the
+low-power base one after another, in about 35 minutes, found every routed
+DEF of a signed-off release unchanged, and then signed off the four levels
+two at a time. The base's routed DEF was the same as in the run below
+(SHA-256 beginning ``d7384c94``).
+
+.. code-block:: text
+
+    build/kediri_doa/layout/final.def: OK
+    build/kediri_doa_eco1/layout/final.def: OK
+    build/kediri_doa_150/layout/final.def: OK
+    SIGNOFF PASS kediri_doa: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS kediri_doa_150: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS kediri_doa_eco1: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS kediri_doa_lp: 31 passed; not applicable: rebuilt, levels, record
+
+The make target passed after 226 minutes. Release 1.0 and the grade ran
+first, for 65 and 66 minutes, most of it in DRC with the kit's extra rules
+(3,923 and 3,960 s); ECO 1 and the base ran after them, for 75 minutes
+each (DRC 4,498 and 4,518 s). Every project check passed on all four
+layouts before its sign-off, the base's wake cases (5 of 5) and spares
+(588 in 49 groups, in place and unconnected) among them. ``runs/signoff.csv``
+came out byte for byte as committed, so every level's figures repeat those
+of its earlier recorded run: for the base, full-load power 48.056 mW, setup
++0.236 ns, hold +0.091 ns, 42,994 cells after synthesis, 3,179 detection
+cycles and 5,510 cycles of latency. The base's mutant check caught 28 of 30
+over all modules and 20 of 20 in control logic, with the two survivors
+that release 1.0 has too (9, the intake's queue_valid stuck at 1 in the
+pop term, and 19, one factor-bank write bit inverted at the macro pin);
+``rtl`` rests 469 of 25,017 compare points on random cycles, as before.
+
 Low-power base
 --------------
 
