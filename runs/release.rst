@@ -1,6 +1,36 @@
 Releases
 ========
 
+Release 1.3, the low-power base
+-------------------------------
+
+After the four-level ``make signoff SIGNOFF_FLAGS=--record`` on the fresh
+clone of f229c02 ("Four levels from one clean clone", in the sign-off
+record), we ran ``signoff run signoff/kediri_doa_lp.toml --release --out``
+on the base's build in that clone, with its reports in a folder of their
+own. It took 43 minutes.
+
+.. code-block:: text
+
+    PASS  frozen       4 of 4 items passed, 685 s
+    PASS  lvs          12 of 12 items passed, 2015 s
+    PASS  drc          3 of 3 items passed, 2194 s
+    PASS  goals        6 of 6 items passed, 0 s
+    FAIL  faults       12 of 13 items passed, 373 s
+            fail lane_gates_held_open: the command exited with 0 and did not print 'power-ratios FAIL: idle'
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF FAIL kediri_doa_lp (not signed off): 31 passed; failed: faults; not applicable: rebuilt, levels
+
+Release 1.3 is not released. Every other check passed and the 26
+recorded figures held within 2%, but the release-only planted fault that
+holds the three lanes' clock gates open was not caught. It expects the
+power-ratios check to fail on idle power, as it did at releases 1.0 and
+1.2 (idle 23.6% of full load there). At the base the idle trunk gate stops
+the whole tree while the engine is idle, lane gates included, so idle power
+stays low and the check passes. The fault is missed by the project's
+checks at this level; what should catch it here (the quarter-rate ratio,
+or the gating of the lanes' leaves) has not been set.
+
 Release 1.2, the 150 MHz grade
 ------------------------------
 

@@ -8,9 +8,33 @@ it, scans 256 angle bins on three parallel lanes and returns up to four
 peaks. The block is flat, with 12 SRAM macros and 43,407 standard cells
 after synthesis (53,940 placed with scan, clock tree and repair).
 Software sets it up over APB. A 150 MHz grade of the same engine, release
-1.2, drops into the same place in the SoC.
+1.2, and a low-power base at 137.5 MHz, release 1.3, drop into the same
+place in the SoC.
 
 ![Routed layout](doc/routed.png)
+
+## Releases
+
+Each column is the release's signed-off layout, with its figures from the
+sign-off runs that the sections below name. Power is sign-off's, at the
+typical corner over the back-to-back window; the ratios are the project's
+standard-cell power at quarter rate and idle over full load.
+
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|---|
+| Product | 137.5 MHz | 137.5 MHz, ECO 1 | 150 MHz grade | 137.5 MHz low-power base |
+| Core clock | 7.272 ns | 7.272 ns | 6.666 ns | 7.272 ns |
+| Signed off at | c2ffc69 | 97d5f00 | 4b32162 | f229c02 |
+| Sign-off and release verdicts | PASS, PASS | PASS, PASS | PASS, PASS | PASS, release FAIL (one fault) |
+| Full-load power | 57.20 mW | 57.23 mW | 62.80 mW | 48.06 mW |
+| Idle, quarter rate over full load | 10.0%, 32.8% | 10.0%, 32.8% | 10.1%, 32.9% | 1.2%, 27.0% |
+| Setup, hold slack | +0.507, +0.090 ns | +0.212, +0.090 ns | +0.238, +0.082 ns | +0.236, +0.091 ns |
+| Insertion delay, skew, slow corner | 2.37, 0.287 ns | 2.367, 0.279 ns | 2.539, 0.510 ns | 2.972, 0.495 ns |
+| Static drop, worse rail | 0.55% | 0.55% | 0.60% | 0.51% |
+| Cells after synthesis, placed | 43,407, 53,940 | 43,430, 54,008 | 43,667, 54,444 | 42,994, 54,795 |
+| Flops behind clock gates | 97.6% | 97.52% | 97.52% | 99.55% |
+| Spare cells | none | none | none | 588 in 49 groups |
+| Pins, outline, abstract | | release 1.0's | release 1.1's | release 1.1's |
 
 ## Targets
 
@@ -141,6 +165,61 @@ for release 1.1 at 137.5 MHz. `doc/integration.rst` says what the SoC sees
 of it: the same pins and abstract, new timing views, a later and wider
 clock tree and more power.
 
+## Release 1.3: the low-power base
+
+Release 1.3 is release 1.1's function implemented anew at 137.5 MHz for
+less power, in the same die, outline, pins and supply pads, with the same
+detection rate and spare cells for a later change in metal alone
+(`runs/power_recovery.rst`). `make LEVEL=kediri_doa_lp` runs the main rules
+for it in `build/kediri_doa_lp/`, with release 1.0's constraints in
+`constraints/kediri_doa_lp/`, the cell Liberty that sign-off reads and the
+LEF's layer resistances. Its RTL is release 1.1's with a second patch on top
+of ECO 1's, `eco/lp_rtl.patch`: an idle trunk gate in front of the whole
+tree, whose enable the specification writes out, and gates on the hand-off
+tags and the scan sequencer's per-detection registers. The clock tree's
+buffers are sized to their loads, where every buffer of release 1.1 is a
+buf_16. Its sign-off configuration is `signoff/kediri_doa_lp.toml`, with
+its own locked limits and two goals on power and detection cycles.
+
+The figures come from `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a
+clean clone with the content of commit f229c02 (`runs/signoff.rst`, "Four
+levels from one clean clone"), which signed off all four levels, and the
+project's own figures from the same build. The layout is that of 98f2925,
+whose first sign-off gave the same figures ("Low-power base").
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Full-load power (locked goal) | at most 50.3 mW | 48.06 mW (57.23 in release 1.1) | sign-off `power`, `goals` | met |
+| Detection cycles (locked goal) | at most 3,179 | 3,179 | bench `workload`, sign-off `goals` | met |
+| Idle standard-cell power, typical | at most 2.0 mW | 0.44 mW (4.55 in release 1.1) | `make power-ratios-lp` | met |
+| Latency, last beat to result, engine idle | at most 6,500 cycles | 5,510 | bench `latency` | met |
+| Lane rate, cycles per detection x lanes / 4 | at most 2,925 | 2,384 | bench `workload` | met |
+| Setup slack, every mode and corner, extracted | at least 0 | +0.236 ns | sign-off `slack` | met |
+| Hold slack, every mode and corner, extracted | at least 0 | +0.091 ns | sign-off `slack` | met |
+| Crossings, bounded by one core period | at most 7.0 ns | +2.19 ns left of 7.0 ns (bridge into the core) | sign-off `slack`; `make path-classes-lp` | met |
+| Clock insertion delay, clk, SRAM pins included | at most 3.0 ns | 2.972 ns slow, 1.853 typ, 1.209 fast | `make clock-tree-final-lp` | met |
+| Clock skew, clk | at most 0.6 ns, held at 0.55 ns | 0.495 ns slow, 0.306 typ, 0.194 fast | `make clock-tree-final-lp` | met |
+| Static IR drop at full-load power | at most 1.6% on each rail | 0.48% VDD, 0.51% VSS (6.17 mV); 0.52% and 0.51% on the project's own map | sign-off `ir`; `make closure-lp` | met |
+| Idle standard-cell power | at most 15% of full load | 1.2% | `make power-ratios-lp` | met |
+| Quarter-rate standard-cell power | at most 40% of full load | 27.0% | `make power-ratios-lp` | met |
+| Flops behind clock gates | at least 92% | 99.55% (7,338 of 7,371) | `make gating-lp` | met |
+| SRAM enabled cycles, quarter rate | busy cycles + 2% | at most 0.86 of busy (factor banks) | `make sram-enable-lp` | met |
+| Wake cases of the trunk gate | each wakes an idle engine | 5 of 5 | `make wake-lp` | met |
+| Spare cells | about 1% of the placed cells, unconnected and in place | 588 in 49 groups, 1.07% of 54,795 | `make spares-lp` | met |
+| Die area (locked goal) | 3,427,000 to 3,428,500 um2 | 3,427,677 um2 | sign-off `goals` | met |
+| Pins, pin order, outline and supply pads | release 1.1's | equal | sign-off `frozen`; `make abstract-lp` | met |
+| Cells after synthesis (locked ceiling) | at most 66,000 | 42,994 (54,795 placed) | sign-off `size` | met |
+| DRC, LVS, antennas, routing | clean | 0 DRC markers with the main and extra rules, fill included; 0 router violations; LVS and antennas clean | sign-off `drc`, `lvs`, `antenna`, `routing` | met |
+| Planted faults of the project's checks | every one caught | 12 of 12 | sign-off `faults` | met |
+
+Sign-off verdict: SIGNOFF PASS, 31 checks passed, and every project check
+passed on the same build: four-state, scan shift over the eight chains,
+gating, SRAM enables, the power ratios, the wake cases, the spares, the
+clock tree, the floorplan and density. `signoff run --release` on the same build ended `SIGNOFF FAIL` on one release-only planted fault (`runs/release.rst`), so the base is signed off but not yet released as 1.3. Full-load power is 48.06 mW
+at sign-off, 16% below release 1.1's 57.23 mW. `doc/integration.rst` says what the SoC sees of it: the
+same pins and abstract, new timing and power views, a slower clock tree and
+the places of the spares.
+
 ## Hand-off
 
 `make handoff` collects the hand-off views into `build/kediri_doa/handoff/`
@@ -189,8 +268,57 @@ Closed:
   the lanes' early leaves.
 - ECO 1's configuration includes the project's planted faults that apply to
   its layout, and all 8 are caught (`runs/faults.rst`).
+- The low-power base, signed off with the other three levels by one
+  `make signoff SIGNOFF_FLAGS=--record` on a clean clone of f229c02, which
+  rebuilt releases 1.0, 1.1 and 1.2 and found their routed DEFs unchanged
+  (`runs/power_recovery.rst`, `runs/signoff.rst`): full-load power 48.06 mW
+  at sign-off, idle standard-cell power 0.44 mW, the trunk gate and its
+  wake cases, the spare cells and their check, and power at the slow,
+  typical and fast corners for releases 1.1 and 1.3 (`make power-corners`),
+  which both hand-off folders carry.
 
 Open, or not checked:
+
+- Release 1.3 is not released. `signoff run --release` on the base's build
+  of the four-level run passed every check but `faults`, 12 of 13: the
+  release-only fault that holds the three lanes' gates open expects
+  `power-ratios FAIL: idle`, and at the base the trunk gate stops the whole
+  tree at idle, so idle power stays low and the check passes. The fault, or
+  the check that should catch it at this level, has still to be set for
+  the base. The base's hand-off was collected and opened in the working
+  checkout on a build whose routed DEF is byte for byte the signed-off one
+  (`runs/handoff.rst`).
+- At the base, the routed tree leaves little margin: insertion delay is
+  2.972 ns against 3.0 ns and skew 0.495 ns against the 0.55 ns that the
+  check holds. Routing added 0.28 ns to the latest sinks, behind a buf_4
+  leaf that drives a long wire into a factor bank's load gate. The flow
+  does not yet size such leaves after the global route.
+- At the base, setup buffers were not reduced: 6,619 against release 1.1's
+  6,435, most of them from synthesis. Hold buffers fell to 1,659 from
+  1,846. Power recovery by downsizing was tried and saved 0.25 mW for
+  0.13 ns of setup slack, and was not kept.
+- At the base, no drawn mutant landed on the trunk gate's enable or the new
+  tag gates. In the first recorded run (98f2925) two mutants of the SRAM
+  busy term survived, because they only keep the trunk gate open longer.
+  The wake bench now checks that the trunk clock stops within 24 cycles of
+  every idle stretch, and the four-level run caught both: 28 of 30 in all
+  and 20 of 20 in the control logic, with release 1.0's survivors 9 and 19
+  left. Single terms of the enable can each be removed without a change at
+  the ports, because the terms cover each other.
+- Repeated code: the wake bench repeats the locked bench's register map,
+  port declarations, clocks, power-on reset and clock step, and its port
+  declarations have the shape of the scan-shift bench's, because the locked
+  bench keeps these inside its own module and may not change. The spare
+  check's loop over a report's lines has the shape of the scan-chain
+  check's, and the gate monitor's counting window that of the SRAM-enable
+  top's; the search for repeated code marks both as boilerplate, and the
+  SRAM-enable top, a check of every level, was left as it is.
+  `flow/eco.tcl` still repeats the write and report steps of
+  `flow/final.tcl`, because release 1.0's flow scripts are frozen.
+- `mbist_mode` rising on an idle engine is covered by the wake bench alone:
+  `make wake-cover-lp` found that no run of the release bench reaches it,
+  while each of the other four wake cases is reached by at least one
+  (`runs/power_recovery.rst`, "Wake cases and the runs that cover them").
 
 - DRC and LVS treat the SRAM macros as the kit's black boxes, so their
   insides were not checked. The stricter antenna deck, which counts only
@@ -225,7 +353,8 @@ Open, or not checked:
 - Four mutants survive, each judged to change nothing at the ports
   (`runs/mutants.rst`).
 - The SoC-side timing of the views was looked at once in an empty top with
-  no wires (`runs/handoff.rst`), and power is at the typical corner only.
+  no wires (`runs/handoff.rst`). Power of releases 1.0 and 1.2 is at the
+  typical corner only.
 - ECO 1's `equiv` compares its routed netlist with the ECO's synthesis
   netlist, release 1.0's with the change list made in it. Against the
   patched RTL's full synthesis it was undecided on 168 registers of the
@@ -245,8 +374,7 @@ Open, or not checked:
   runs' end times only (27 to 56% of each limit).
 - At the grade too, the fill's coupling is bounded, not extracted: with
   every fill shape grounded, the worst setup path goes from +0.148 to
-  +0.098 ns in the flow's extraction (`make closure-150`). Power is at the
-  typical corner only, as for the other levels.
+  +0.098 ns in the flow's extraction (`make closure-150`).
 
 ## Use
 
@@ -256,28 +384,32 @@ The test command, which CI runs, is
 
 It runs `make ci`: sign-off's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks, the `lock`, `design` and `bench` checks of ECO 1 on the
-patched copies and of the 150 MHz grade at 6.666 ns, the flow through
+patched copies, of the 150 MHz grade at 6.666 ns and of the low-power base
+with its power patch, the flow through
 placement and scan stitching, the
 equivalence proof of that netlist against the RTL, `signoff run --early` on
 the placed DEF, and the floorplan and scan check. `make` rebuilds the layout,
 the GDS with fill, the views and the hand-off folder from the committed
 files into `build/`. `make signoff` takes a clean checkout to GDS for
-release 1.0, ECO 1 on release 1.0's database and the 150 MHz grade, one
-after another. `make release-defs` then compares the routed DEFs of release
-1.0 and 1.1 with the checksums in `signoff/release_defs.sha256`, and fails
-on any difference or a missing DEF. Last, the project's own checks and the
-whole sign-off run for the levels side by side, two at a time by default
-(`SIGNOFF_JOBS`), since three at once ran out of memory. It passes only when all three end in SIGNOFF PASS. Each level has
-its own target as well: `make signoff-10`, `make signoff-eco1` and `make
-signoff-150`. `make TARGET-150` runs any main target for the grade after
-building release 1.0 and ECO 1, and `make LEVEL=kediri_doa_150 TARGET` runs
-it on what is built.
+release 1.0, ECO 1 on release 1.0's database, the 150 MHz grade and the
+low-power base, one after another. `make release-defs` then compares the
+routed DEFs of releases 1.0, 1.1 and 1.2 with the checksums in
+`signoff/release_defs.sha256`, and fails on any difference or a missing
+DEF. Last, the project's own checks and the whole sign-off run for the
+levels side by side, two at a time by default (`SIGNOFF_JOBS`), since three
+at once ran out of memory. It passes only when all four end in SIGNOFF
+PASS. Each level has its own target as well: `make signoff-10`, `make
+signoff-eco1`, `make signoff-150` and `make signoff-lp`. `make TARGET-150`
+and `make TARGET-lp` run any main target for the grade or the base after
+building release 1.0 and ECO 1, and `make LEVEL=kediri_doa_150 TARGET` or
+`make LEVEL=kediri_doa_lp TARGET` runs it on what is built.
 
 The project needs the installed sign-off command `signoff` (configuration in
 `signoff/kediri_doa.toml`, `signoff/kediri_doa_eco1.toml`,
-`signoff/kediri_doa_150.toml` and the planted faults in `signoff/faults*.toml`,
-locked limits in `signoff/kediri_doa.limits.toml` and
-`signoff/kediri_doa_150.limits.toml`,
+`signoff/kediri_doa_150.toml`, `signoff/kediri_doa_lp.toml` and the planted
+faults in `signoff/faults*.toml`, locked limits in
+`signoff/kediri_doa.limits.toml`, `signoff/kediri_doa_150.limits.toml` and
+`signoff/kediri_doa_lp.limits.toml`,
 open items in `signoff/pending`, which the project's checks delete when it
 is empty, as it is now), the IHP SG13G2 PDK in `$PDK_ROOT`, the layout
 platform in `$FLOW_HOME`, KLayout's Python module for the fill, and the
@@ -286,9 +418,12 @@ step.
 
 Generated files are committed with their generators: `tests/cases/` by
 `model/gen_cases.py`, `constraints/kediri_doa_150/` by
-`scripts/grade_constraints.py` (`make constraints-150`), `doc/placed.png`
-and `doc/routed.png` by `make pictures`, `doc/placed_150.png` and
-`doc/routed_150.png` by `make pictures-150`, `doc/ir_vdd.png` and
+`scripts/grade_constraints.py` (`make constraints-150`),
+`constraints/kediri_doa_lp/` by the same script (`make constraints-lp`),
+`doc/placed.png` and `doc/routed.png` by `make pictures`,
+`doc/placed_150.png` and `doc/routed_150.png` by `make pictures-150`,
+`doc/placed_lp.png` and `doc/routed_lp.png` by `make pictures-lp`,
+`doc/spare_places_lp.csv` by `make spare-places-lp`, `doc/ir_vdd.png` and
 `doc/ir_vss.png` by `make closure`, and `runs/signoff.csv` by `make signoff
 SIGNOFF_FLAGS=--record`.
 
@@ -300,11 +435,11 @@ SIGNOFF_FLAGS=--record`.
 | `tb/` | self-checking testbench |
 | `tests/` | generated cases, the testbenches of the project's own checks, and planted faults |
 | `model/` | bit-exact model, floating reference and case generator |
-| `constraints/` | SDC for the func, shift and mbist modes, and the 150 MHz grade's in `kediri_doa_150/` |
+| `constraints/` | SDC for the func, shift and mbist modes, the 150 MHz grade's in `kediri_doa_150/` and the low-power base's in `kediri_doa_lp/` |
 | `flow/` | one layout script per stage, with the settings of each level |
 | `scripts/` | the project's own checks, fill, closure reports and the flow's utilities |
 | `tools/` | everything that names a tool of the flow |
-| `signoff/` | sign-off configurations of release 1.0, ECO 1 and the 150 MHz grade, planted faults, locked limits, the release DEFs' checksums and open items |
-| `eco/` | ECO 1's RTL and testbench patches and its added bench run |
-| `doc/` | specification, interface, integration notes, review table, layout and drop pictures |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1, the 150 MHz grade and the low-power base, planted faults, locked limits, the release DEFs' checksums and open items |
+| `eco/` | ECO 1's RTL and testbench patches and its added bench run, and the low-power base's RTL patch on top of ECO 1's |
+| `doc/` | specification, interface, integration notes, review table, layout and drop pictures, and the low-power base's spare places |
 | `runs/` | run table and records |
