@@ -46,6 +46,8 @@ LEVEL_SETTINGS := flow/settings_lp.tcl
 # The wake cases of the trunk gate and the spare cells are checked at this
 # level.
 LEVEL_CHECKS := wake spares
+# Idle standard-cell power has a limit of its own here.
+POWER_RATIO_FLAGS := --idle-limit-mw 2.0
 HANDOFF_POWER_CORNERS := slow fast
 else ifneq ($(LEVEL),$(DESIGN))
 $(error LEVEL is $(DESIGN), $(GRADE) or $(LP), not $(LEVEL))
@@ -270,7 +272,7 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif scripts/power_report.tcl flow/settings.t
 	@mv $@.new $@
 
 power-ratios: $(POWER_DIR)/full_load.rpt $(POWER_DIR)/quarter.rpt $(POWER_DIR)/idle.rpt
-	python3 scripts/power_ratios.py --key $(PENDING_KEY)_power_ratios $(POWER_STAGE) $^
+	python3 scripts/power_ratios.py --key $(PENDING_KEY)_power_ratios $(POWER_RATIO_FLAGS) $(POWER_STAGE) $^
 
 .PHONY: power-corners power-recovery
 

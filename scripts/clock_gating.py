@@ -28,6 +28,31 @@ def tied(netlist, cells, kind, where):
     return cell is not None and not cell.inputs and all(value in ('0', '1') for value in cell.outputs.values())
 
 
+def held_gates(netlist, cells):
+    """Clock gates whose enable is a constant: (gate, value) for each.
+
+    A gate held open clocks its bank in every cycle and one held shut stops
+    it, so neither gates anything."""
+    held = []
+    for name, (master, pins) in sorted(netlist.instances.items()):
+        cell = cells.get(master)
+        if cell is None or not cell.gate:
+            continue
+        if cell.gate_enable is None:
+            raise NetlistError(f'{master} has no enable pin in the Liberty')
+        net = pins.get(cell.gate_enable)
+        if net is None:
+            held.append((name, 'open'))
+            continue
+        if "'" in net:
+            held.append((name, net))
+            continue
+        kind, where, inverted, _ = trace_back(netlist, cells, net)
+        if "'" in str(where) or tied(netlist, cells, kind, where):
+            held.append((name, f'{where}{" inverted" if inverted else ""}'))
+    return held
+
+
 def count(path, cells, clocks):
     netlist = read_netlist(path, cells)
     flops = 0
@@ -36,6 +61,7 @@ def count(path, cells, clocks):
     banks = {}
     problems = []
     spares = []
+    held = dict(held_gates(netlist, cells))
     for name, (master, pins) in netlist.instances.items():
         cell = cells.get(master)
         if cell is None or not cell.flop:
@@ -55,13 +81,16 @@ def count(path, cells, clocks):
         if inverted:
             problems.append(f'{name}: clock is inverted on the way from {where}')
         elif kind == 'gate':
-            gated += 1
             banks[name] = where
+            if where in held:
+                ungated.append(name)
+            else:
+                gated += 1
         elif kind == 'port' and where in clocks:
             ungated.append(name)
         else:
             problems.append(f'{name}: clock comes from {kind} {where}')
-    return flops, gated, ungated, banks, problems, spares
+    return flops, gated, ungated, banks, problems, spares, held
 
 
 def main():
@@ -92,7 +121,7 @@ def main():
     misses = []
     figures = []
     listing = []
-    for path, flops, gated, ungated, banks, problems, spares in results:
+    for path, flops, gated, ungated, banks, problems, spares, held in results:
         for problem in problems[:10]:
             print(f'{path}: {problem}')
         if spares:
@@ -103,6 +132,15 @@ def main():
         if flops == 0:
             print(f'gating FAIL: not run: no flops in {path}')
             return 1
+        # A gate whose enable is a constant gates nothing, and its flops
+        # count as ungated.
+        if held:
+            behind = sum(1 for gate in banks.values() if gate in held)
+            gates = f'{len(held)} clock gate{"s" if len(held) > 1 else ""}'
+            misses.append(f'constant enable on {gates} in {path} '
+                          f'({", ".join(sorted(held)[:3])}), {behind} flops behind')
+            for gate, source in sorted(held.items()):
+                print(f'{path}: {gate} has its enable tied to {source}')
         share = 100.0 * gated / flops
         print(f'{path}: {gated} of {flops} flops gated ({share:.2f}%), {len(ungated)} on a free clock')
         figures.append(f'{share:.2f}% ({gated}/{flops}) in {path}')
@@ -118,7 +156,7 @@ def main():
     # Each flop keeps the gate that synthesis put it behind, so that one
     # ungated bank is seen however small it is.
     first_path, first_banks = results[0][0], results[0][4]
-    for path, _, _, _, banks, _, _ in results[1:]:
+    for path, _, _, _, banks, _, _, _ in results[1:]:
         moved = sorted(name for name, gate in first_banks.items() if banks.get(name) != gate)
         if moved:
             gates = sorted({first_banks[name] for name in moved})

@@ -19,6 +19,7 @@ class Cell:
         self.gate = False
         self.clock_pin = None
         self.gate_output = None
+        self.gate_enable = None
         self.scan_in = None
         self.scan_enable = None
         self.inputs = []
@@ -94,6 +95,8 @@ def finish_pin(cell, pin):
         return
     if attributes.get('clock_gate_out_pin') == 'true':
         cell.gate_output = name
+    if attributes.get('clock_gate_enable_pin') == 'true':
+        cell.gate_enable = name
     if attributes.get('clock_gate_clock_pin') == 'true':
         cell.clock_pin = name
     direction = attributes.get('direction')

@@ -40,6 +40,8 @@ def cell_power(path):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--key", default=KEY, help="the row of this check in the pending list")
+parser.add_argument("--idle-limit-mw", type=float,
+                    help="the most idle standard-cell power, where the level has such a target")
 parser.add_argument("stage")
 parser.add_argument("reports", nargs=3, metavar="REPORT", help="full load, quarter rate and idle")
 arguments = parser.parse_args()
@@ -59,6 +61,14 @@ for name, limit in LIMITS.items():
     figures.append(f"{name} {ratio:.1%} of full load (limit {limit:.0%})")
     if ratio > limit:
         misses.append(figures[-1])
+
+limit_mw = arguments.idle_limit_mw
+if limit_mw is not None:
+    idle_mw = power["idle"] * 1e3
+    figures.append(f"idle {idle_mw:.3f} mW (limit {limit_mw:.1f} mW)")
+    if idle_mw > limit_mw:
+        misses.append(figures[-1])
+        print(f"idle standard-cell power {idle_mw:.3f} mW is over the {limit_mw:.1f} mW limit")
 
 if misses:
     pending.update(arguments.key, "; ".join(misses) + note)
