@@ -1,5 +1,5 @@
-include = ["signoff/kediri_doa.limits.toml", "signoff/faults.toml", "signoff/faults_placed.toml",
-           "signoff/faults_model.toml"]
+include = ["signoff/kediri_doa.limits.toml", "signoff/faults.toml", "signoff/faults_power.toml",
+           "signoff/faults_placed.toml", "signoff/faults_model.toml"]
 design = "design.json"
 
 # PLANTED FAULTS

@@ -1,5 +1,5 @@
-include = ["signoff/kediri_doa_150.limits.toml", "signoff/faults.toml", "signoff/faults_placed.toml",
-           "signoff/faults_model.toml"]
+include = ["signoff/kediri_doa_150.limits.toml", "signoff/faults.toml", "signoff/faults_power.toml",
+           "signoff/faults_placed.toml", "signoff/faults_model.toml"]
 design = "build/kediri_doa_150/design.json"
 
 # PLANTED FAULTS

@@ -1,4 +1,4 @@
-include = ["signoff/kediri_doa.limits.toml", "signoff/faults.toml"]
+include = ["signoff/kediri_doa.limits.toml", "signoff/faults.toml", "signoff/faults_power.toml"]
 design = "build/kediri_doa_eco1/design.json"
 
 # PLANTED FAULTS

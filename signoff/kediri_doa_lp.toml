@@ -3,6 +3,8 @@ include = ["signoff/kediri_doa_lp.limits.toml", "signoff/faults.toml", "signoff/
 design = "build/kediri_doa_lp/design.json"
 
 # PLANTED FAULTS
+# Those of release 1.0 but the power-ratios one, which this level plants in
+# its own way below.
 [vars]
 build = "build/kediri_doa_lp"
 rtl = "build/kediri_doa_lp/src/rtl"
@@ -25,6 +27,30 @@ gds = "build/kediri_doa_lp/layout/final.gds"
 workload = "test=workload"
 # The drop is fed only at the supply pins, which are the six TopMetal1
 # landing pads of each rail under the SoC's TopMetal2 taps.
+
+# PLANTED FAULTS OF THIS LEVEL
+# The idle trunk gate stops the lanes' clocks with the rest of the tree when
+# the engine is idle, so the lanes' gates held open leave idle power where it
+# was: the power-ratios check read idle 1.2% and quarter rate 28.9% of full
+# load with them held (release run of f229c02's build), and passed. The
+# gating check finds the gates' constant enable instead, in every run.
+[[fault]]
+name = "lane_gates_held_open"
+build = "python3 tests/faults/hold_gate_open.py $build/layout/final.v 'gen_lane[0].u_lane.u_lane_gate.u_cell' 'gen_lane[1].u_lane.u_lane_gate.u_cell' 'gen_lane[2].u_lane.u_lane_gate.u_cell'"
+command = "$make gating$suffix"
+says = "gating FAIL: constant enable on 3 clock gates"
+needs = ["$build/synth/kediri_doa.v", "$build/layout/final.v"]
+
+# The trunk gate held open keeps the whole tree running at idle, which the
+# power-ratios check's idle limit of this level must see. The three netlist
+# runs take five to seven minutes, so this one waits for a release.
+[[fault]]
+name = "trunk_gate_held_open"
+build = "python3 tests/faults/hold_gate_open.py $build/layout/final.v u_trunk_gate.u_cell"
+command = "$make power-ratios$suffix THREADS=4 SIMULATION_THREADS=4"
+says = "is over the 2.0 mW limit"
+needs = ["$build/layout/final.v", "$build/layout/final.odb", "$build/layout/final.typ.spef"]
+release = true
 
 # WAKE BENCH
 # The trunk gate's wake cases, each from an idle engine, count for coverage
