@@ -871,8 +871,8 @@ above scale with it, and the drop stays far inside its limit.
 Release 1.3 (low-power base)
 ----------------------------
 
-Release 1.3 (signed off; its release run still fails one planted fault, so
-it is not yet released) is the 137.5 MHz product built anew for less power: release
+Release 1.3 (released at the content of e3f2a5d, with the layout of
+98f2925) is the 137.5 MHz product built anew for less power: release
 1.1's function and detection rate, with sign-off's full-load power at
 48.1 mW against 57.2 mW and idle standard-cell power at 0.44 mW against
 4.55 mW ("Power recovery", in the run records). It drops into release

@@ -300,3 +300,74 @@ flops, and the long-chain fault takes chain 0 to 1,079), so the grade's
 
 The power-ratio fault is planted only at a release, and the grade's
 release run caught it (``runs/release.rst``).
+
+The low-power base
+------------------
+
+The base includes the faults of ``signoff/faults.toml``,
+``signoff/faults_placed.toml`` and ``signoff/faults_model.toml`` with its
+own chain findings in ``[vars]``. Its first release run (``runs/release.rst``,
+"Release 1.3") missed the power-ratio fault, the three lanes' gates held
+open: the idle trunk gate stops the lanes' clocks with the rest of the tree
+whenever the engine is idle, so the power-ratios check read idle 1.2% and
+quarter rate 28.9% of full load with the fault planted (1.2% and 27.0%
+clean) and passed. The fault is real at this level, since the lanes' banks
+then load in every busy cycle, but the power target no longer sees it.
+
+Two changes followed, and the fault was kept as it is:
+
+- The gating check now traces the enable of every clock gate in each
+  netlist, and a gate whose enable is a constant fails it, with its flops
+  counted as ungated. On the signed-off builds of all four levels (the
+  clean clone of f229c02) its log was the same as before. The lanes' gates
+  held open fail it at the base in every sign-off run.
+- The power-ratios check judges the base's idle standard-cell power against
+  its own limit of 2.0 mW (``POWER_RATIO_FLAGS`` of the level). A second
+  release-only fault holds the trunk gate open, which the power-ratios
+  check must see.
+
+The power-ratio fault of releases 1.0 to 1.2 moved unchanged to
+``signoff/faults_power.toml``, which their configurations include beside
+``signoff/faults.toml``, so that the base can plant the same fault under
+another check with the same name. After the move, ``signoff run ...
+--only faults`` on the clean clone's builds caught 12 of 12 at release 1.0,
+8 of 8 at ECO 1 and 12 of 12 at the grade, with one release-only fault left
+out at each.
+
+At the base, a copy of its configuration with ``release = false``, kept
+outside the repository, caught all 14 faults in one ``--only faults`` run
+(314 s) on the clean clone's build at the content of e3f2a5d. The messages
+of the base's own two:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Fault
+     - Check
+     - Message seen at the base
+   * - ``lane_gates_held_open``
+     - gating
+     - ``gating FAIL: constant enable on 3 clock gates in ... final.v
+       (gen_lane[0].u_lane.u_lane_gate.u_cell, ...), 552 flops behind``
+   * - ``trunk_gate_held_open``
+     - power-ratios
+     - ``idle standard-cell power 2.103 mW is over the 2.0 mW limit``
+       (idle 5.7%, quarter rate 29.6% of full load)
+
+In the second release run at the content of e3f2a5d (``runs/release.rst``)
+the base caught 14 of 14, the trunk gate held open with the same message,
+and its sign-off run beside it 13 of 13.
+
+The others gave the grade's messages, but for the clock tree, where the
+base's delayed leaf also misses insertion delay: ``skew 0.716 ns at slow
+over 0.55; insertion delay 3.194 ns at slow over 3.0`` routed, and ``skew
+0.703 ns ...; insertion delay 3.118 ns`` placed.
+
+The trunk gate held open is caught by 0.103 mW, 5% over the limit: with
+the trunk running at idle the base draws about what the plan predicted for
+the sized tree without a trunk gate (2.03 mW). The fault caught only by so
+thin a margin is listed as a weakness. The trunk gate held open also fails
+the gating check now, and the wake check failed all five cases on a
+scratch copy of the RTL with the trunk enable tied high (at commit
+5173090); neither is a planted fault of the configuration.

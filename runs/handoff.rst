@@ -372,6 +372,13 @@ and fast corners. The abstract comparison printed ``lef PASS: outline
 against release 1.1's, and the GDS comparison ``gds-pins PASS: outline and
 all 226 pins agree``.
 
+After the release run at e3f2a5d, ``make LEVEL=kediri_doa_lp THREADS=8
+handoff handoff-open`` on that run's build, in the clean clone, gave the
+same hand-off folder (DEF, netlist, abstract, Liberty views and the nine
+power reports byte for byte the working checkout's), the same logs of the
+opened top at both corners, no interface with a negative slack and
+``gds-pins PASS``.
+
 The clock latency at the block's pins is later than release 1.1's, because
 the tree's buffers are sized to their loads and the trunk gate stands
 ahead of it:

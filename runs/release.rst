@@ -4,6 +4,12 @@ Releases
 Release 1.3, the low-power base
 -------------------------------
 
+Release 1.3 is the low-power base, released at the content of e3f2a5d
+with the layout of 98f2925.
+
+First release run
+~~~~~~~~~~~~~~~~~
+
 After the four-level ``make signoff SIGNOFF_FLAGS=--record`` on the fresh
 clone of f229c02 ("Four levels from one clean clone", in the sign-off
 record), we ran ``signoff run signoff/kediri_doa_lp.toml --release --out``
@@ -21,15 +27,70 @@ own. It took 43 minutes.
     PASS  record       26 of 26 items passed, 0 s
     SIGNOFF FAIL kediri_doa_lp (not signed off): 31 passed; failed: faults; not applicable: rebuilt, levels
 
-Release 1.3 is not released. Every other check passed and the 26
-recorded figures held within 2%, but the release-only planted fault that
-holds the three lanes' clock gates open was not caught. It expects the
-power-ratios check to fail on idle power, as it did at releases 1.0 and
-1.2 (idle 23.6% of full load there). At the base the idle trunk gate stops
-the whole tree while the engine is idle, lane gates included, so idle power
-stays low and the check passes. The fault is missed by the project's
-checks at this level; what should catch it here (the quarter-rate ratio,
-or the gating of the lanes' leaves) has not been set.
+Every other check passed and the 26 recorded figures held within 2%, but
+the release-only planted fault that holds the three lanes' clock gates open
+was not caught. It expects the power-ratios check to fail on idle power, as
+it did at releases 1.0 and 1.2 (idle 23.6% of full load there). At the base
+the idle trunk gate stops the whole tree while the engine is idle, lane
+gates included, so the power-ratios check read idle 1.2% and quarter rate
+28.9% of full load with the fault planted, and passed.
+
+What changed
+~~~~~~~~~~~~
+
+Commits 39b399c and e3f2a5d changed checks and the sign-off configuration,
+and none of the RTL, constraints or flow (``runs/faults.rst``, "The
+low-power base"):
+
+- The gating check fails a clock gate whose enable is a constant. The base
+  plants the lanes' gates held open under that check, in every run.
+- The power-ratios check judges the base's idle standard-cell power against
+  its 2.0 mW limit, and a release-only fault holds the trunk gate open
+  under it.
+- The power-ratio fault of releases 1.0 to 1.2 moved to a file of its own
+  that their configurations include.
+
+Second release run
+~~~~~~~~~~~~~~~~~~
+
+The clean clone was brought to e3f2a5d with ``git pull``. ``make
+LEVEL=kediri_doa_lp`` for the GDS, views and layout checks rebuilt only the
+critical-net list and the fill, because the Makefile had changed, and the
+routed DEF kept its checksum (d7384c94...). The project's checks then
+passed (``power-ratios PASS: idle 1.2% of full load (limit 15%); quarter
+27.0% of full load (limit 40%); idle 0.443 mW (limit 2.0 mW)``), and
+``signoff run signoff/kediri_doa_lp.toml --release --out`` took 42
+minutes:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 1060 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 29 (all): ...doa_sram_control.v:94: u_factor_ram1.u_control.read_tail inverted in 'func_access | bist_access | read_tail', in the logic of u_factor_ram1.u_control.busy
+            note: survivor 105 (control): ...doa_sram_control.v:94: u_steer_ram2.u_control.port_settled stuck at 0 in '~port_settled', in the logic of u_steer_ram2.u_control.busy
+    PASS  frozen       4 of 4 items passed, 791 s
+    PASS  lvs          12 of 12 items passed, 1994 s
+    PASS  drc          3 of 3 items passed, 2161 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       14 of 14 items passed, 341 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS kediri_doa_lp: 32 passed; not applicable: rebuilt, levels
+
+Release 1.3 is released. Every check passed, the frozen table held release
+1.1's ports, pins, pin order and outline, the 26 recorded figures held
+within 2% (power 48.056 mW, setup +0.236 ns, hold +0.091 ns), and all 14
+planted faults were caught, among them the lanes' gates held open by the
+gating check and the trunk gate held open by the power-ratios check
+(idle 2.103 mW). The main and extra DRC rules had run clean in the
+sign-off runs before it.
+
+At a release the mutant check counts the design's own bench alone: 27 of
+30 over all modules and 19 of 20 in control logic, against 28 of 30 and 20
+of 20 with the wake bench in sign-off. The two mutants of the SRAM busy
+term that the wake bench catches (29 and 105) survive the release bench,
+because on it they only keep the trunk gate open longer, and release 1.0's
+survivors 9 and 19 remain. The check passed with them.
 
 Release 1.2, the 150 MHz grade
 ------------------------------

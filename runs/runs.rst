@@ -202,7 +202,7 @@ the synthesized count.
      - 42,994
      - ``power_recovery.rst``, ``signoff.rst``
    * - low-power base, buf_4 above the leaves (98f2925)
-     - sign-off (PASS)
+     - sign-off (PASS); release (FAIL at f229c02, PASS at e3f2a5d)
      - +0.236 (sign-off)
      - 0
      - +0.091

@@ -1,6 +1,50 @@
 Sign-off
 ========
 
+The low-power base at e3f2a5d
+-----------------------------
+
+Commits 39b399c and e3f2a5d changed the gating and power-ratios checks
+and the base's planted faults, after its first release run had missed one
+(``runs/release.rst``). No RTL, constraint or flow file changed. The clean
+clone of f229c02 from the run below was brought to e3f2a5d with ``git
+pull``. ``make LEVEL=kediri_doa_lp THREADS=8`` for the GDS, views and
+layout checks (5 minutes) remade only the critical-net list and the fill,
+since the Makefile had changed, and the routed DEF kept its checksum. The
+project's checks passed in 5 minutes:
+
+.. code-block:: text
+
+    gating PASS: 99.55% (7338/7371) in build/kediri_doa_lp/synth/kediri_doa.v; 99.55% (7338/7371) in build/kediri_doa_lp/layout/final.v
+    power-ratios PASS: idle 1.2% of full load (limit 15%); quarter 27.0% of full load (limit 40%); idle 0.443 mW (limit 2.0 mW)
+    wake PASS: 5 of 5 cases woke an idle engine (snapshot accesses core_reset apb_reset bist)
+    spares PASS: 588 cells in 49 groups (1.07% of 54795 placed cells), in place within 20 um and unconnected
+
+with four-state, scan shift, SRAM enables and density as before. Then
+``signoff run signoff/kediri_doa_lp.toml --out`` and the release run
+(``runs/release.rst``) ran side by side, each in a folder of its own. The
+sign-off run took 66 minutes, 3,928 s of it in DRC with the kit's extra
+rules:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 3928 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 47 s
+            note: 1 faults are planted only at a release
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS kediri_doa_lp: 32 passed; not applicable: rebuilt, levels
+
+Every figure repeated the recorded run's: power 48.056 mW, setup
++0.23585 ns, hold +0.091138 ns, 42,994 cells, 3,179 detection cycles and
+5,510 cycles of latency. The mutant check caught 28 of 30 and 20 of 20
+with the wake bench, with survivors 9 and 19.
+
+The other levels' configurations now include the moved power-ratio fault
+from ``signoff/faults_power.toml``, and their gating logs on the clean
+clone's builds were the same as before the change (``runs/faults.rst``).
+Their sign-off runs were not repeated.
+
 Four levels from one clean clone
 --------------------------------
 

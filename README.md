@@ -24,8 +24,8 @@ standard-cell power at quarter rate and idle over full load.
 |---|---|---|---|---|
 | Product | 137.5 MHz | 137.5 MHz, ECO 1 | 150 MHz grade | 137.5 MHz low-power base |
 | Core clock | 7.272 ns | 7.272 ns | 6.666 ns | 7.272 ns |
-| Signed off at | c2ffc69 | 97d5f00 | 4b32162 | f229c02 |
-| Sign-off and release verdicts | PASS, PASS | PASS, PASS | PASS, PASS | PASS, release FAIL (one fault) |
+| Signed off at | c2ffc69 | 97d5f00 | 4b32162 | e3f2a5d |
+| Sign-off and release verdicts | PASS, PASS | PASS, PASS | PASS, PASS | PASS, PASS |
 | Full-load power | 57.20 mW | 57.23 mW | 62.80 mW | 48.06 mW |
 | Idle, quarter rate over full load | 10.0%, 32.8% | 10.0%, 32.8% | 10.1%, 32.9% | 1.2%, 27.0% |
 | Setup, hold slack | +0.507, +0.090 ns | +0.212, +0.090 ns | +0.238, +0.082 ns | +0.236, +0.091 ns |
@@ -185,7 +185,11 @@ The figures come from `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a
 clean clone with the content of commit f229c02 (`runs/signoff.rst`, "Four
 levels from one clean clone"), which signed off all four levels, and the
 project's own figures from the same build. The layout is that of 98f2925,
-whose first sign-off gave the same figures ("Low-power base").
+whose first sign-off gave the same figures ("Low-power base"). The same
+build, brought to e3f2a5d, which changed the gating and power-ratios checks
+and the base's planted faults but no design file, was signed off again and
+released (`runs/signoff.rst`, "The low-power base at e3f2a5d";
+`runs/release.rst`); the planted-fault row is from those runs.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -210,14 +214,25 @@ whose first sign-off gave the same figures ("Low-power base").
 | Pins, pin order, outline and supply pads | release 1.1's | equal | sign-off `frozen`; `make abstract-lp` | met |
 | Cells after synthesis (locked ceiling) | at most 66,000 | 42,994 (54,795 placed) | sign-off `size` | met |
 | DRC, LVS, antennas, routing | clean | 0 DRC markers with the main and extra rules, fill included; 0 router violations; LVS and antennas clean | sign-off `drc`, `lvs`, `antenna`, `routing` | met |
-| Planted faults of the project's checks | every one caught | 12 of 12 | sign-off `faults` | met |
+| Planted faults of the project's checks | every one caught | 13 of 13, and 14 of 14 at release | sign-off `faults` | met |
 
 Sign-off verdict: SIGNOFF PASS, 31 checks passed, and every project check
 passed on the same build: four-state, scan shift over the eight chains,
 gating, SRAM enables, the power ratios, the wake cases, the spares, the
-clock tree, the floorplan and density. `signoff run --release` on the same build ended `SIGNOFF FAIL` on one release-only planted fault (`runs/release.rst`), so the base is signed off but not yet released as 1.3. Full-load power is 48.06 mW
-at sign-off, 16% below release 1.1's 57.23 mW. `doc/integration.rst` says what the SoC sees of it: the
-same pins and abstract, new timing and power views, a slower clock tree and
+clock tree, the floorplan and density. The first `signoff run --release`
+on that build ended `SIGNOFF FAIL`: the trunk gate hid the release-only
+fault that holds the lanes' gates open from the power ratios. The gating
+check now fails a gate with a constant enable, which catches it in every
+run, and the power-ratios check judges the 2.0 mW idle limit, which a new
+release-only fault with the trunk gate held open must fail
+(`runs/faults.rst`, "The low-power base"). At e3f2a5d the sign-off run
+and `signoff run --release` each ended SIGNOFF PASS with 32 checks,
+with 13 of 13 planted faults caught, 14 of 14 at release, and the 26
+recorded figures within 2% (`runs/release.rst`, "Release 1.3, the low-power base"). Release 1.3 is
+released at the content of e3f2a5d with the layout of 98f2925. Full-load
+power is 48.06 mW at sign-off, 16% below release 1.1's 57.23 mW.
+`doc/integration.rst` says what the SoC sees of it: the same pins and
+abstract, new timing and power views, a slower clock tree and
 the places of the spares.
 
 ## Hand-off
@@ -276,18 +291,22 @@ Closed:
   wake cases, the spare cells and their check, and power at the slow,
   typical and fast corners for releases 1.1 and 1.3 (`make power-corners`),
   which both hand-off folders carry.
+- Release 1.3, signed off and released at the content of e3f2a5d with the
+  layout of 98f2925 (`runs/release.rst`). The gating check fails a clock
+  gate with a constant enable, and the base's power-ratios check judges
+  its 2.0 mW idle limit; both were seen to fail on planted faults.
 
 Open, or not checked:
 
-- Release 1.3 is not released. `signoff run --release` on the base's build
-  of the four-level run passed every check but `faults`, 12 of 13: the
-  release-only fault that holds the three lanes' gates open expects
-  `power-ratios FAIL: idle`, and at the base the trunk gate stops the whole
-  tree at idle, so idle power stays low and the check passes. The fault, or
-  the check that should catch it at this level, has still to be set for
-  the base. The base's hand-off was collected and opened in the working
-  checkout on a build whose routed DEF is byte for byte the signed-off one
-  (`runs/handoff.rst`).
+- At the base, the planted fault that holds the trunk gate open is caught
+  by 0.103 mW: idle standard-cell power reads 2.103 mW against the 2.0 mW
+  limit, since the sized tree alone comes close to it. At a release the
+  mutant check counts the release bench alone, which leaves 27 of 30 and
+  19 of 20: the two SRAM busy-term mutants that only keep the trunk gate
+  open longer are caught by the wake bench, which sign-off counts and a
+  release does not. The base's hand-off was collected and opened in the
+  working checkout on a build whose routed DEF is byte for byte the
+  signed-off one (`runs/handoff.rst`).
 - At the base, the routed tree leaves little margin: insertion delay is
   2.972 ns against 3.0 ns and skew 0.495 ns against the 0.55 ns that the
   check holds. Routing added 0.28 ns to the latest sinks, behind a buf_4
