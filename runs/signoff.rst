@@ -1,6 +1,35 @@
 Sign-off
 ========
 
+Four levels at 6b357e5
+----------------------
+
+After the base's release, ``make signoff THREADS=8`` (no ``--record``) ran
+on the same clean clone, brought to 6b357e5, whose design files are those
+of f229c02. It remade each level's critical-net list, fill and GDS, since
+the Makefile had changed, found the routed DEFs of releases 1.0, 1.1 and
+1.2 unchanged, ran every project check and signed off the four levels two
+at a time. It passed after 140 minutes:
+
+.. code-block:: text
+
+    build/kediri_doa/layout/final.def: OK
+    build/kediri_doa_eco1/layout/final.def: OK
+    build/kediri_doa_150/layout/final.def: OK
+    SIGNOFF PASS kediri_doa: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS kediri_doa_150: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS kediri_doa_lp: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS kediri_doa_eco1: 32 passed; not applicable: rebuilt, levels
+
+Each level held its recorded figures (``record``, 26 of 26, and 27 of 27
+at the grade) and caught its planted faults: 12 of 12 at release 1.0 and
+at the grade and 8 of 8 at ECO 1, each with the power-ratio fault left to
+a release, and 13 of 13 at the base. DRC with the kit's extra rules took
+3,298 to 3,562 s a level. The changed gating check printed the same
+verdicts as before on every level (97.61%, 97.52%, 97.52% and 99.55%
+gated), and the base's power-ratios check its idle limit (0.443 mW against
+2.0 mW).
+
 The low-power base at e3f2a5d
 -----------------------------
 
@@ -43,7 +72,8 @@ with the wake bench, with survivors 9 and 19.
 The other levels' configurations now include the moved power-ratio fault
 from ``signoff/faults_power.toml``, and their gating logs on the clean
 clone's builds were the same as before the change (``runs/faults.rst``).
-Their sign-off runs were not repeated.
+All four levels were signed off again afterwards ("Four levels at
+6b357e5").
 
 Four levels from one clean clone
 --------------------------------

@@ -294,7 +294,10 @@ Closed:
 - Release 1.3, signed off and released at the content of e3f2a5d with the
   layout of 98f2925 (`runs/release.rst`). The gating check fails a clock
   gate with a constant enable, and the base's power-ratios check judges
-  its 2.0 mW idle limit; both were seen to fail on planted faults.
+  its 2.0 mW idle limit; both were seen to fail on planted faults. With
+  these checks, `make signoff` on the same clean clone at 6b357e5 signed
+  off all four levels again, with every release DEF unchanged and every
+  recorded figure held (`runs/signoff.rst`, "Four levels at 6b357e5").
 
 Open, or not checked:
 
