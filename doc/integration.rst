@@ -514,10 +514,10 @@ Resets and start-up
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Each asserts asynchronously and is released through a two-flop
 synchronizer, so both clocks must run for the release to take effect. While
-the ``clk`` side reads as reset in ``pclk``, every APB access ends at once
-with PSLVERR. The order below is the one the testbench uses, and it
-follows the start-up sequence of the interface description (section
-"Steering tables"):
+the ``clk`` side reads as reset in ``pclk``, every APB access ends with
+PSLVERR after at most one wait state. The order below is the one the
+testbench uses, and it follows the start-up sequence of the interface
+description (section "Steering tables"):
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +529,8 @@ follows the start-up sequence of the interface description (section
      - Assert ``rst_n`` and ``presetn`` with ``clk`` and ``pclk`` running,
        ``test_mode``, ``scan_en`` and ``mbist_mode`` low.
    * - 2
-     - Release ``presetn``, then ``rst_n``.
+     - Release ``presetn`` and ``rst_n`` in either order. The testbench
+       releases ``presetn`` first.
    * - 3
      - Wait for the release to pass the synchronizers. After ``presetn``
        the bridge answers nothing for 2 ``pclk`` cycles and starts nothing

@@ -169,7 +169,8 @@ a 12-bit two's complement value.
      - Q of channel 2k+1
 
 ``snap_data`` and ``snap_last`` must hold while ``snap_valid`` is high and
-``snap_ready`` is low.
+``snap_ready`` is low. ``snap_valid`` may fall before its beat is taken, and
+that beat is then not taken.
 
 A frame ends at a beat with ``snap_last`` or at its 32nd beat, whichever
 comes first. Every frame that ends takes one sequence number, starting from
@@ -189,9 +190,10 @@ Frame 11 ends on its 32nd beat, and the 32 beats of 12 are discarded as
 frame 12. Detection 13 then leaves with sequence number 13.
 
 ``snap_ready`` is low while ``rst_n`` is asserted, while ``mbist_mode`` is
-high, while the queue of 16 detections is full, and between detections while
-CONTROL.RUN is 0. It is also low while the intake's clock is stopped, so the
-first beat after an idle gap waits two cycles.
+high, while the queue of 16 detections is full, and between frames while
+CONTROL.RUN is 0, so that no frame starts, discarded frames included. It is
+also low while the intake's clock is stopped, so the first beat after an
+idle gap waits two cycles.
 
 Result stream
 -------------
@@ -288,8 +290,10 @@ with PSLVERR and has no effect.
      - RO
      - [11:0] one bit for each macro that failed BIST
 
-STATUS.IDLE is 1 when the queue is empty, no unit is working and no result
-word is waiting. STATUS.MBIST_MODE is the synchronized ``mbist_mode``.
+STATUS.IDLE is 1 when no frame is partly received, the queue is empty, no
+unit is working and no result word is waiting. STATUS.MBIST_MODE is the
+synchronized ``mbist_mode``. ``mbist_done``, ``mbist_fail``, STATUS bits 1
+and 2 and MBIST_FAIL_MAP hold their values until the next core reset.
 MBIST_FAIL_MAP uses this order: 0 and 1 intake, 2 and 3 covariance, 4 and 5
 factor, 6 to 9 steering banks 0 to 3, 10 and 11 spectrum.
 
@@ -302,12 +306,13 @@ bins. Word ``a`` belongs to bin ``a[9:2]`` and holds steering elements
 12-bit Q in the upper half of its 24 bits. The elements are scaled so that
 2047 stands for a magnitude just under 1.
 
-- A write to TABLE_DATA_LO holds the low half. A write to TABLE_DATA_HI
-  writes the word {HI, held LO} at TABLE_ADDR and then increments
-  TABLE_ADDR.
+- A write to TABLE_DATA_LO holds the low half, which a core reset clears
+  and an APB reset keeps. A write to TABLE_DATA_HI writes the word
+  {HI, held LO} at TABLE_ADDR and then increments TABLE_ADDR.
 - A read of TABLE_DATA_LO reads the word at TABLE_ADDR and returns its low
-  half. A read of TABLE_DATA_HI returns the high half and increments
-  TABLE_ADDR.
+  half, and leaves the held low half unchanged. Each read of TABLE_DATA_HI
+  reads the word at TABLE_ADDR again, whether or not a TABLE_DATA_LO read
+  came first, returns its high half and increments TABLE_ADDR.
 - The table is reachable only while CONTROL.RUN is 0, STATUS.IDLE is 1 and
   ``mbist_mode`` is low. Otherwise a read or write of TABLE_DATA_LO or
   TABLE_DATA_HI completes with PSLVERR, has no effect and makes no memory
@@ -316,10 +321,10 @@ bins. Word ``a`` belongs to bin ``a[9:2]`` and holds steering elements
 - The tables keep their contents through both resets. Memory BIST
   overwrites them.
 
-Start-up sequence: release both resets, read CAPABILITY until it answers
-OKAY, keep RUN at 0, write LOADING and THRESHOLD, load the 1,024 table
-words, then set RUN. The first reads may end with PSLVERR while the
-register path relinks after the core reset (see "Where requests meet").
+Start-up sequence: release both resets in either order, read CAPABILITY
+until it answers OKAY, keep RUN at 0, write LOADING and THRESHOLD, load the
+1,024 table words, then set RUN. The first reads may end with PSLVERR while
+the register path relinks after the core reset (see "Where requests meet").
 
 Where requests meet
 -------------------
@@ -333,11 +338,12 @@ Where requests meet
    * - Intake bank clash
      - The snapshot writer and the covariance reader want the same intake
        bank in one cycle. The write wins and the read is repeated a cycle
-       later. Nothing is visible at the ports.
+       later. Each clash delays that detection's result by a cycle.
    * - Queue full
      - ``snap_ready`` stays low until the covariance unit frees a slot.
        Beats are never lost or reordered. With ``res_ready`` held low the
-       pipeline fills back to the queue.
+       block takes 23 detections (16 in the queue) before ``snap_ready``
+       stays low.
    * - Table access while the engine runs
      - PSLVERR, no effect, no memory access (see "Steering tables").
    * - LOADING or THRESHOLD written while the engine runs
@@ -345,9 +351,9 @@ Where requests meet
        covariance starts and the THRESHOLD value seen when its peak search
        starts. Which detection first sees a new value is not fixed.
    * - Clearing RUN with traffic
-     - A frame in progress completes and is queued. No new frame starts.
-       Queued detections finish, and STATUS.IDLE rises once their results
-       have left.
+     - A frame in progress completes and is queued. No new frame starts,
+       discarded frames included. Queued detections finish, and STATUS.IDLE
+       rises once their results have left.
    * - Entering BIST
      - ``mbist_mode`` may rise at any time. ``snap_ready`` goes low, no unit
        starts new work, and each memory enters BIST once its port has been
@@ -356,13 +362,15 @@ Where requests meet
    * - Leaving BIST
      - BIST overwrites every memory, including the tables. Lower
        ``mbist_mode``, apply a core reset, read CAPABILITY until it answers
-       OKAY, reload the tables and set RUN.
+       OKAY, reload the tables and set RUN. Beats that the intake takes
+       between lowering ``mbist_mode`` and the core reset are lost.
    * - Core reset alone
      - The pipeline, queue, sequence counter and registers are cleared.
        ``snap_ready`` and ``res_valid`` stay low. Detections in flight are
        lost. Tables keep their contents. While the reset reads asserted in
-       pclk, every APB access completes at once with PSLVERR. After the
-       reset the register path relinks, as in the next two rows.
+       pclk, every APB access ends with PSLVERR after at most one wait
+       state. After the reset the register path relinks, as in the next two
+       rows.
    * - APB access across the start of a core reset
      - It either completes before the reset with its normal response, or
        ends with PSLVERR. A write that ends with PSLVERR may have landed

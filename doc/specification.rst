@@ -105,9 +105,10 @@ Block exponent
 
 The Cholesky scales the matrix by the leading one ``n`` of the largest
 diagonal entry: ``k = 30 - n`` and ``A = R << k``, so the largest diagonal
-has its leading one at bit 30. ``k`` travels with the detection in its tag
-and is folded back into D by the peak search, so a peak's level does not
-depend on how the detection was scaled.
+has its leading one at bit 30. If the largest diagonal entry is 0, ``k`` is
+30. ``k`` travels with the detection in its tag and is folded back into D
+by the peak search, so a peak's level does not depend on how the detection
+was scaled.
 
 Cholesky
 ~~~~~~~~
@@ -405,11 +406,12 @@ A March C- controller drives the macros' BIST ports while the synchronized
 ``mbist_mode`` is high: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0), up(r0), over addresses 0 to 255 on all twelve macros at once.
 The 64-deep macros ignore addresses above 63. Data 0 is the background
-``01`` repeated across the word and data 1 its complement. A comparator
-beside each macro sets that macro's bit in MBIST_FAIL_MAP. Each wrapper
-switches A_BIST_EN from its own flop only after a cycle with both ports
-idle, and keeps both idle for the cycle after, because the macro allows no
-access in the cycle before or after the change.
+``01`` repeated across every word (0x5555..., bit 0 set) and data 1 its
+complement. A comparator beside each macro sets that macro's bit in
+MBIST_FAIL_MAP. Each wrapper switches A_BIST_EN from its own flop only
+after a cycle with both ports idle, and keeps both idle for the cycle after,
+because the macro allows no access in the cycle before or after the
+change.
 
 Floorplan and clocking
 ----------------------
