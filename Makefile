@@ -15,6 +15,9 @@ ECO1_DIR ?= build/$(DESIGN)_eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.v)))
 ECO1_BENCH := $(ECO1_SRC)/tb/$(DESIGN)_tb.sv
+MEND_SRC := build/$(DESIGN)_mend/src
+MEND_RTL := $(addprefix $(MEND_SRC)/,$(sort $(wildcard rtl/*.v)))
+MEND_BENCH := $(MEND_SRC)/tb/$(DESIGN)_tb.sv
 LP_DIR := build/$(LP)
 LP_SRC := $(LP_DIR)/src
 LP_RTL := $(addprefix $(LP_SRC)/,$(sort $(wildcard rtl/*.v)))
@@ -35,17 +38,18 @@ FINAL_FROM := fix
 FLOORPLAN_PINS := $(ECO1_DIR)/layout/final.def
 endif
 ifeq ($(LEVEL),$(GRADE))
-RTL ?= $(ECO1_RTL)
-BENCH ?= $(ECO1_BENCH)
+RTL ?= $(MEND_RTL)
+BENCH ?= $(MEND_BENCH)
 # The bench's own runs take the grade's clock too.
 BENCH_PERIOD ?= +period_ns=$(GRADE_PERIOD_NS)
+LEVEL_CHECKS := mode-sync
 else ifeq ($(LEVEL),$(LP))
 RTL ?= $(LP_RTL)
 BENCH ?= $(LP_BENCH)
 LEVEL_SETTINGS := flow/settings_lp.tcl
-# The wake cases of the trunk gate and the spare cells are checked at this
-# level.
-LEVEL_CHECKS := wake spares
+# The wake cases of the trunk gate, the spare cells and the timing of the
+# mode synchronizer are checked at this level.
+LEVEL_CHECKS := wake spares mode-sync
 # Idle standard-cell power has a limit of its own here.
 POWER_RATIO_FLAGS := --idle-limit-mw 2.0
 HANDOFF_POWER_CORNERS := slow fast
@@ -73,7 +77,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place detail cts route final gds views pictures signoff early check-floorplan check-floorplan-final clock-tree equivalence ci clean FORCE
 .PHONY: sram-enable power-ratios density clock-tree-final damage handoff handoff-open
-.PHONY: eco1-sources eco1-synth eco1-design eco1 eco1-gds eco1-views eco1-pictures eco1-checks
+.PHONY: mend-sources eco1-sources eco1-synth eco1-design eco1 eco1-gds eco1-views eco1-pictures eco1-checks
 .PHONY: handoff-eco1 handoff-open-eco1 signoff-eco1 signoff-level signoff-10
 all: synth place equivalence detail cts check-floorplan clock-tree gds views pictures handoff
 
@@ -374,11 +378,12 @@ handoff-open: handoff
 # then the sign-off run, which proves the final netlist equal to the RTL
 # itself. The project's own checks come first, since each keeps its row in
 # the pending list that the sign-off run reads. make signoff builds release
-# 1.0, ECO 1 on its database, the 150 MHz grade and the low-power base one
-# after another, checks that the signed-off routed DEFs of releases 1.0, 1.1
-# and 1.2 are unchanged, and then signs off the levels side by side. It
-# passes only when all four pass. Three sign-offs at once ran out of the
-# machine's 48 GB, so two run together by default.
+# 1.0 and ECO 1 on its database, whose pins and abstract the others keep,
+# then the 150 MHz grade and the low-power base, checks that the routed DEFs
+# are unchanged, and signs off releases 1.2 and 1.3 side by side. Releases
+# 1.0 and 1.1 are withdrawn, and make signoff-10 and signoff-eco1 still sign
+# them off. Three sign-offs at once ran out of the machine's 48 GB, so two
+# run together by default.
 SIGNOFF_JOBS ?= 2
 signoff-level: gds views check-floorplan check-floorplan-final clock-tree $(LAYOUT_DIR)/final_clock_tree.log
 	$(MAKE) -k four-state scan-shift gating sram-enable power-ratios density $(LEVEL_CHECKS); checks=$$?; \
@@ -388,13 +393,12 @@ signoff-level: gds views check-floorplan check-floorplan-final clock-tree $(LAYO
 ifeq ($(LEVEL),$(DESIGN))
 signoff-10: signoff-level
 signoff:
-	$(MAKE) gds views check-floorplan check-floorplan-final clock-tree clock-tree-final
-	$(MAKE) eco1-gds eco1-views
+	$(MAKE) eco1-views
 	$(MAKE) gds-150 views-150 check-floorplan-150 check-floorplan-final-150 clock-tree-150 \
 		clock-tree-final-150
 	$(MAKE) gds-lp views-lp check-floorplan-lp check-floorplan-final-lp clock-tree-lp clock-tree-final-lp
 	$(MAKE) release-defs
-	$(MAKE) -j$(SIGNOFF_JOBS) --output-sync=target signoff-10 signoff-eco1 signoff-150 signoff-lp
+	$(MAKE) -j$(SIGNOFF_JOBS) --output-sync=target signoff-150 signoff-lp
 else
 signoff: signoff-level
 endif
@@ -423,7 +427,7 @@ clean:
 # PROJECT CHECKS
 # Each check prints one verdict line, keeps its own row in the pending list
 # and exits nonzero on a miss or when it can't run.
-.PHONY: four-state scan-shift gating wake spares spare-places
+.PHONY: four-state scan-shift gating wake spares spare-places mode-sync
 CHECKS_DIR ?= $(BUILD)/checks
 PENDING ?= signoff/pending
 PENDING_KEY ?= $(DESIGN)
@@ -521,6 +525,15 @@ spares:
 		$(LAYOUT_DIR)/final.def > $(CHECKS_DIR)/spares/spares.log 2>&1; \
 	status=$$?; grep -v '^spares ' $(CHECKS_DIR)/spares/spares.log; \
 	$(call record_check,spares,$(CHECKS_DIR)/spares/spares.log)
+
+# MODE SYNCHRONIZER
+# The synchronized mbist_mode's fan-out is timed for setup and hold in func
+# and mbist, and its scan hop in shift, on the final database.
+mode-sync: $(call check_inputs,$(LAYOUT_DIR)/final.odb)
+	@rm -rf $(CHECKS_DIR)/mode_sync && mkdir -p $(CHECKS_DIR)/mode_sync
+	@(STAGE=final REPORT=$(CHECKS_DIR)/mode_sync/mode_sync.rpt \
+		$(call layout,scripts/mode_sync_timing.tcl,$(CHECKS_DIR)/mode_sync/mode_sync.log,)); \
+	status=$$?; $(call record_check,mode-sync,$(CHECKS_DIR)/mode_sync/mode_sync.log)
 
 SPARE_PLACES ?= doc/spare_places_lp.csv
 spare-places: $(LAYOUT_DIR)/final.def scripts/spare_places.py
@@ -653,6 +666,19 @@ $(ECO1_BENCH) &: $(wildcard tb/*) eco/eco1_tb.patch
 	$(call patched_copy,tb,eco/eco1_tb.patch)
 eco1-sources: $(ECO1_RTL) $(ECO1_BENCH)
 
+# RESET AND BIST MEND
+# Releases 1.2 and 1.3 take a second change on top of ECO 1's, patched into
+# copies of ECO 1's sources in the same way.
+patched_over = rm -rf $(2)/$(3).new && mkdir -p $(2)/$(3).new && cp -r $(1)/$(3) $(2)/$(3).new/ \
+	&& patch -d $(2)/$(3).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(4) \
+	&& rm -rf $(2)/$(3) && mv $(2)/$(3).new/$(3) $(2)/$(3) && rmdir $(2)/$(3).new
+
+$(MEND_RTL) &: $(ECO1_RTL) eco/mend_rtl.patch
+	$(call patched_over,$(ECO1_SRC),$(MEND_SRC),rtl,eco/mend_rtl.patch)
+$(MEND_BENCH) &: $(ECO1_BENCH) eco/mend_tb.patch
+	$(call patched_over,$(ECO1_SRC),$(MEND_SRC),tb,eco/mend_tb.patch)
+mend-sources: $(MEND_RTL) $(MEND_BENCH)
+
 # The design file names the patched copies and adds the ECO's bench runs.
 $(ECO1_DIR)/design.json: design.json $(ECO1_RTL) $(ECO1_BENCH) $(ECO1_BENCH_RUNS) scripts/patched_design.py
 	python3 scripts/patched_design.py --design design.json --sources $(ECO1_SRC) --runs $(ECO1_BENCH_RUNS) --out $@
@@ -726,9 +752,10 @@ signoff-eco1: eco1-gds eco1-views $(ECO1_DIR)/design.json $(ECO1_DIR)/eco_synth.
 endif
 
 # 150 MHZ GRADE
-# The grade is release 1.1's function built anew at 6.666 ns. Its make runs
-# the main rules with LEVEL=$(GRADE), after ECO 1, whose routed pins it takes.
-# make place-150 runs the main target place for the grade, and so on.
+# The grade is release 1.1's function with the reset and BIST mend, built anew
+# at 6.666 ns. Its make runs the main rules with LEVEL=$(GRADE), after ECO 1,
+# whose routed pins it takes. make place-150 runs the main target place for
+# the grade, and so on.
 GRADE_DIR := build/$(GRADE)
 GRADE_CONFIG := signoff/$(GRADE).toml
 GRADE_BOUND_NS := 6.6
@@ -737,9 +764,9 @@ GRADE_BOUND_NS := 6.6
 constraints-150:
 	python3 scripts/grade_constraints.py --out constraints/$(GRADE) --period $(GRADE_PERIOD_NS) --bound $(GRADE_BOUND_NS)
 
-$(GRADE_DIR)/design.json: design.json $(ECO1_RTL) $(ECO1_BENCH) $(ECO1_BENCH_RUNS) scripts/patched_design.py
+$(GRADE_DIR)/design.json: design.json $(MEND_RTL) $(MEND_BENCH) $(ECO1_BENCH_RUNS) scripts/patched_design.py
 	@mkdir -p $(@D)
-	python3 scripts/patched_design.py --design design.json --sources $(ECO1_SRC) --runs $(ECO1_BENCH_RUNS) \
+	python3 scripts/patched_design.py --design design.json --sources $(MEND_SRC) --runs $(ECO1_BENCH_RUNS) \
 		--clock clk=$(GRADE_PERIOD_NS) --sdc constraints/$(GRADE)/func.sdc --out $@
 grade-design: $(GRADE_DIR)/design.json
 
@@ -762,8 +789,9 @@ ifeq ($(LEVEL),$(DESIGN))
 endif
 
 # LOW-POWER BASE
-# Release 1.3 is release 1.1's function with the power patch on top of ECO
-# 1's, built anew at release 1.0's clocks in release 1.1's outline and pins.
+# Release 1.3 is release 1.1's function with the reset and BIST mend and the
+# power patch on top of ECO 1's, built anew at release 1.0's clocks in release
+# 1.1's outline and pins.
 # make place-lp runs the main target place for it, and so on.
 LP_CONFIG := signoff/$(LP).toml
 LP_PATCH := eco/lp_rtl.patch
@@ -772,11 +800,11 @@ LP_PATCH := eco/lp_rtl.patch
 constraints-lp:
 	python3 scripts/grade_constraints.py --out constraints/$(LP) --period 7.272 --bound 7.0 --target lp
 
-$(LP_RTL) &: $(ECO1_RTL) $(LP_PATCH)
-	rm -rf $(LP_SRC)/rtl.new && mkdir -p $(LP_SRC)/rtl.new && cp -r $(ECO1_SRC)/rtl $(LP_SRC)/rtl.new/ \
+$(LP_RTL) &: $(MEND_RTL) $(LP_PATCH)
+	rm -rf $(LP_SRC)/rtl.new && mkdir -p $(LP_SRC)/rtl.new && cp -r $(MEND_SRC)/rtl $(LP_SRC)/rtl.new/ \
 		&& patch -d $(LP_SRC)/rtl.new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(LP_PATCH) \
 		&& rm -rf $(LP_SRC)/rtl && mv $(LP_SRC)/rtl.new/rtl $(LP_SRC)/rtl && rmdir $(LP_SRC)/rtl.new
-$(LP_BENCH): $(ECO1_BENCH)
+$(LP_BENCH): $(MEND_BENCH)
 	@mkdir -p $(@D) && cp $< $@
 lp-sources: $(LP_RTL) $(LP_BENCH)
 

@@ -367,10 +367,11 @@ Where requests meet
    * - Core reset alone
      - The pipeline, queue, sequence counter and registers are cleared.
        ``snap_ready`` and ``res_valid`` stay low. Detections in flight are
-       lost. Tables keep their contents. While the reset reads asserted in
-       pclk, every APB access ends with PSLVERR after at most one wait
-       state. After the reset the register path relinks, as in the next two
-       rows.
+       lost. Tables keep their contents, and a table write in flight when
+       the reset falls completes or is never made. While the reset reads
+       asserted in pclk, every APB access ends with PSLVERR after at most
+       one wait state. After the reset the register path relinks, as in the
+       next two rows.
    * - APB access across the start of a core reset
      - It either completes before the reset with its normal response, or
        ends with PSLVERR. A write that ends with PSLVERR may have landed

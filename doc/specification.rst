@@ -247,7 +247,7 @@ Clocks, resets and modes
    * - func
      - 7.272 ns
      - 20 ns
-     - test_mode=0, scan_en=0, mbist_mode=0
+     - test_mode=0, scan_en=0
    * - shift
      - 50 ns
      - 50 ns
@@ -258,7 +258,11 @@ Clocks, resets and modes
      - test_mode=0, scan_en=0, mbist_mode=1
 
 Setup uncertainty is 0.2 ns and hold uncertainty 0.05 ns in every mode. The
-slow corner is slow_1p08V_125C.
+slow corner is slow_1p08V_125C. ``mbist_mode`` may rise at any time in
+function, so func leaves it free and the synchronized mode's fan-out is
+timed as a clk path. Shift and mbist hold it at the port, and shift times
+the synchronizer's scan hop. Releases 1.0 and 1.1 held the synchronizer's
+output instead, which left these paths untimed.
 
 - ``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each
   asserts asynchronously and is released through a two-flop synchronizer.
@@ -266,9 +270,17 @@ slow corner is slow_1p08V_125C.
 - A clk reset alone clears the pipeline, the queue, the sequence counter and
   the registers. The clk side's reset state is synchronized into pclk, and
   while it reads asserted the bridge answers every access with PSLVERR.
-  After its reset the clk side answers a request that is already raised
-  with an error acknowledge and does nothing, so an access that straddles
-  the reset never takes effect after it.
+  After its reset the clk side serves no request until the bridge has
+  answered its relink request, and the bridge gives up a request that is
+  still waiting with PSLVERR, so an access that straddles the reset never
+  takes effect after it. The register file's response has no reset and
+  loads only during an access, because the bridge may still take it after
+  the reset has cleared the acknowledge.
+- The flops that drive each SRAM macro's pins, the steering request and
+  the table address and held low half take the clk reset only at a clk
+  edge, through a two-flop synchronizer of their own. A macro's pins
+  therefore change only at an edge, and a table write in flight when
+  ``rst_n`` falls completes or is never made.
 - A pclk reset alone abandons the access in flight. The held address, data
   and direction flops of the bridge have no reset and load only while
   request and acknowledge are both low, so the clk side completes the access
@@ -334,8 +346,8 @@ The gate's enable is the OR of these terms:
      - ``bist_mode``
      - the synchronized ``mbist_mode`` is high
    * - Core reset
-     - ``~core_rst_n``
-     - ``rst_n`` is asserted or its release has not passed the synchronizer
+     - ``~core_rst_n``, ``~u_regs.sync_rst_n``
+     - ``rst_n`` is asserted or its release has not passed the synchronizers
    * - Access
      - ``u_regs.busy``
      - the register file serves an access
@@ -353,12 +365,13 @@ The gate's enable is the OR of these terms:
      - ``awake``
      - in the cycle after any term above, a unit busy, a bank full or a
        result waiting (``engine_idle`` low), the BIST controller running, or
-       an SRAM access, read tail, compare or port switch in progress
+       an SRAM access, read tail, compare, port switch or clk-edge reset in
+       progress
 
 A ``presetn`` reaches the clk side only as the flush request, and the flush
 term stands for that reset. The first eight terms come from flops that run
 on a short branch of ``clk`` ahead of the gate, because each must follow
-its input while the trunk is stopped. That branch holds 18 flops:
+its input while the trunk is stopped. That branch holds 20 flops:
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +386,8 @@ its input while the trunk is stopped. That branch holds 18 flops:
    * - ``u_intake.wake``
      - 1
    * - ``u_regs.u_req_sync``, ``u_regs.u_relink_ack_sync``,
-       ``u_regs.u_flush_sync``
-     - 6
+       ``u_regs.u_flush_sync``, ``u_regs.u_reset_sync``
+     - 8
    * - ``u_regs.busy``, ``ack_q``, ``dropped``, ``relink_q``, ``armed``,
        ``flush_ack_q``
      - 6

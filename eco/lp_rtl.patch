@@ -151,7 +151,7 @@
          .rst_n (rst_n),
          .d     (req),
          .q     (req_seen)
-@@ -91,7 +93,7 @@
+@@ -92,7 +94,7 @@
      reg ack_q;
  
      doa_sync u_relink_ack_sync (
@@ -160,7 +160,7 @@
          .rst_n (rst_n),
          .d     (~relink_ack),
          .q     (relink_ack_low)
-@@ -99,7 +101,7 @@
+@@ -100,7 +102,7 @@
  
      wire relink_ack_seen = ~relink_ack_low;
  
@@ -169,7 +169,7 @@
          if (!rst_n) begin
              relink_q <= 1'b0;
              armed <= 1'b0;
-@@ -119,13 +121,13 @@
+@@ -120,13 +122,13 @@
      reg flush_ack_q;
  
      doa_sync u_flush_sync (
@@ -185,7 +185,7 @@
          if (!rst_n) begin
              flush_ack_q <= 1'b0;
          end else if (!flush_asked) begin
-@@ -141,7 +143,7 @@
+@@ -142,7 +144,7 @@
      reg dropped;
      wire last;
  
@@ -194,21 +194,28 @@
          if (!rst_n) begin
              busy <= 1'b0;
              ack_q <= 1'b0;
-@@ -157,6 +159,11 @@
-         end
-     end
+@@ -165,11 +167,17 @@
+     wire sync_rst_n;
+ 
+     doa_sync_noreset u_reset_sync (
+-        .clk (clk),
++        .clk (wake_clk),
+         .d   (rst_n),
+         .q   (sync_rst_n)
+     );
  
 +    // TRUNK WAKE
 +    // The handshake flops run ahead of the trunk gate and hold it open until the handshake
-+    // is at rest again. An armed register file rests with all of them low.
-+    assign handshake_active = req_seen | busy | ack_q | ~armed | flush_asked | flush_ack_q;
++    // is at rest again, and through the clk-edge reset. An armed register file rests with
++    // all of them low.
++    assign handshake_active = req_seen | busy | ack_q | ~armed | flush_asked | flush_ack_q | ~sync_rst_n;
 +
      // ROOT GATE
      wire root_clk;
  
 --- a/rtl/doa_scan.v
 +++ b/rtl/doa_scan.v
-@@ -135,35 +135,24 @@
+@@ -136,35 +136,24 @@
    reg        tag_saturated;
  
    wire run_end = (period == LAST_PERIOD) & (slot == LAST_SLOT);
@@ -247,7 +254,7 @@
            end else begin
              slot <= slot + 7'd1;
            end
-@@ -172,8 +161,6 @@
+@@ -173,8 +162,6 @@
            if (finish) begin
              state       <= STATE_IDLE;
              slot        <= 7'd0;
@@ -256,7 +263,7 @@
              drain_count <= 5'd0;
            end else begin
              drain_count <= drain_count + 5'd1;
-@@ -183,6 +170,53 @@
+@@ -184,6 +171,53 @@
      end
    end
  
@@ -310,7 +317,7 @@
    // OPERATION TABLE
    // Entry: valid, pair delay, kind, angle, row, column; issue is five cycles after lookup.
    reg [9:0] op_entry;
-@@ -450,13 +484,6 @@
+@@ -461,13 +495,6 @@
  
    wire [1:0] next_result_index = result_start ? {late_angle[3], late_parity[3]} : result_index;
  
@@ -324,7 +331,7 @@
    wire [75:0] control = {
      next_result_index,                             // 75:74 result select
      late_scale[1] & late_first_row[1],             // 73    first square of an angle
-@@ -509,6 +536,26 @@
+@@ -520,6 +547,26 @@
  
    wire result_last = (result_lane == LAST_LANE);
  
@@ -351,7 +358,7 @@
    reg [35:0] lane_word;
    integer r;
  
-@@ -524,7 +571,6 @@
+@@ -535,7 +582,6 @@
        result_busy  <= 1'b0;
        result_lane  <= 3'd0;
        result_theta <= 10'd0;
@@ -359,7 +366,7 @@
        word_valid   <= 1'b0;
        word_theta   <= 8'd0;
        word_result  <= 36'd0;
-@@ -533,15 +579,11 @@
+@@ -544,15 +590,11 @@
          result_busy  <= 1'b1;
          result_lane  <= 3'd0;
          result_theta <= angle_theta;
@@ -445,17 +452,17 @@
  
      // MACRO PINS
      output wire                  macro_clk,
-@@ -86,10 +87,12 @@
+@@ -98,10 +99,12 @@
      // CLOCK GATES
      // The control gate also clocks the macro, so it stays open for the whole switch
      // sequence and for the compare cycle behind the last BIST read.
 -    wire control_enable = req | bist_req | func_access | bist_access | read_tail |
--                          check_compare | ~port_settled;
+-                          check_compare | ~port_settled | ~sync_rst_n;
 +    wire control_enable = req | bist_req | busy;
      wire load_enable    = req | bist_req;
  
-+    // An access, read tail, compare or port switch in progress keeps the trunk gate open.
-+    assign busy = func_access | bist_access | read_tail | check_compare | ~port_settled;
++    // An access, read tail, compare, port switch or reset in progress keeps the trunk gate open.
++    assign busy = func_access | bist_access | read_tail | check_compare | ~port_settled | ~sync_rst_n;
 +
      doa_clock_gate u_control_gate (
          .clk         (clk),
@@ -657,9 +664,9 @@
 -        .clk          (clk),
 +        .clk          (trunk_clk),
          .rst_n        (core_rst_n),
+         .bist_mode    (bist_mode),
          .scan_en      (scan_en),
-         .in_bank      (scan_in_bank),
-@@ -587,7 +618,7 @@
+@@ -588,7 +619,7 @@
              doa_lane #(
                  .LANE (lane)
              ) u_lane (
@@ -668,7 +675,7 @@
                  .rst_n         (core_rst_n),
                  .scan_en       (scan_en),
                  .lane_enable   (lane_enable[lane]),
-@@ -606,7 +637,7 @@
+@@ -607,7 +638,7 @@
      wire [5:0]  fact1_addr  = (chol_fact1_addr & {6{chol_fact1_req}}) | (scan_fact1_addr & {6{scan_fact1_req}});
  
      doa_sram_64x64 u_factor_ram0 (
@@ -677,7 +684,7 @@
          .rst_n       (core_rst_n),
          .scan_en     (scan_en),
          .req         (fact0_req),
-@@ -621,11 +652,12 @@
+@@ -622,11 +653,12 @@
          .bist_bit    (bist_bit),
          .bist_check  (bist_check),
          .bist_active (bist_active[4]),
@@ -692,7 +699,7 @@
          .rst_n       (core_rst_n),
          .scan_en     (scan_en),
          .req         (fact1_req),
-@@ -640,7 +672,8 @@
+@@ -641,7 +673,8 @@
          .bist_bit    (bist_bit),
          .bist_check  (bist_check),
          .bist_active (bist_active[5]),
@@ -702,7 +709,7 @@
      );
  
      // STEERING TABLES
-@@ -656,7 +689,7 @@
+@@ -657,7 +690,7 @@
      wire [7:0]  steer3_addr  = (scan_steer3_addr & {8{scan_steer3_req}}) | (regs_steer3_addr & {8{regs_steer3_req}});
  
      doa_sram_256x48 u_steer_ram0 (
@@ -711,7 +718,7 @@
          .rst_n       (core_rst_n),
          .scan_en     (scan_en),
          .req         (steer0_req),
-@@ -671,11 +704,12 @@
+@@ -672,11 +705,12 @@
          .bist_bit    (bist_bit),
          .bist_check  (bist_check),
          .bist_active (bist_active[6]),
@@ -726,7 +733,7 @@
          .rst_n       (core_rst_n),
          .scan_en     (scan_en),
          .req         (steer1_req),
-@@ -690,11 +724,12 @@
+@@ -691,11 +725,12 @@
          .bist_bit    (bist_bit),
          .bist_check  (bist_check),
          .bist_active (bist_active[7]),
@@ -741,7 +748,7 @@
          .rst_n       (core_rst_n),
          .scan_en     (scan_en),
          .req         (steer2_req),
-@@ -709,11 +744,12 @@
+@@ -710,11 +745,12 @@
          .bist_bit    (bist_bit),
          .bist_check  (bist_check),
          .bist_active (bist_active[8]),
@@ -756,7 +763,7 @@
          .rst_n       (core_rst_n),
          .scan_en     (scan_en),
          .req         (steer3_req),
-@@ -728,7 +764,8 @@
+@@ -729,7 +765,8 @@
          .bist_bit    (bist_bit),
          .bist_check  (bist_check),
          .bist_active (bist_active[9]),
@@ -766,7 +773,7 @@
      );
  
      // SPECTRUM
-@@ -739,8 +776,9 @@
+@@ -740,8 +777,9 @@
      wire        spectrum_flags_busy;
  
      doa_handoff u_spectrum_flags (
@@ -777,7 +784,7 @@
          .wr_bank (scan_out_bank),
          .wr_free (scan_out_free),
          .wr_done (scan_out_done),
-@@ -770,7 +808,7 @@
+@@ -771,7 +809,7 @@
      wire [7:0]  spec1_addr  = (scan_spec1_addr & {8{scan_spec1_req}}) | (peak_spec1_addr & {8{peak_spec1_req}});
  
      doa_sram_256x32 u_spectrum_ram0 (
@@ -786,7 +793,7 @@
          .rst_n       (core_rst_n),
          .scan_en     (scan_en),
          .req         (spec0_req),
-@@ -785,11 +823,12 @@
+@@ -786,11 +824,12 @@
          .bist_bit    (bist_bit),
          .bist_check  (bist_check),
          .bist_active (bist_active[10]),
@@ -801,7 +808,7 @@
          .rst_n       (core_rst_n),
          .scan_en     (scan_en),
          .req         (spec1_req),
-@@ -804,12 +843,13 @@
+@@ -805,12 +844,13 @@
          .bist_bit    (bist_bit),
          .bist_check  (bist_check),
          .bist_active (bist_active[11]),
@@ -817,7 +824,7 @@
          .rst_n      (core_rst_n),
          .scan_en    (scan_en),
          .threshold  (threshold),
-@@ -840,4 +880,14 @@
+@@ -841,4 +881,14 @@
                         & ~factor_flags_busy
                         & ~spectrum_flags_busy;
  

@@ -228,13 +228,18 @@ proc lef_resistance {} {
 # constraints hold for one mode (scan shift, reset bypass, memory BIST) are
 # set free. Each of them is static within a mode, so its own transitions
 # are not timed. Reports read the constraints again.
+# Release 1.0 holds the synchronized mbist_mode at its flop and keeps its
+# layout, so only there is the flop's fan-out set free. The other levels
+# leave mbist_mode free in function, and its fan-out is repaired as an
+# ordinary clk path.
 proc free_modes {} {
     set mode_ports [get_ports {test_mode scan_en}]
-    set mode_pins [get_pins u_mbist_mode_sync.stable*/Q]
+    set mode_pins {}
+    if {$::level eq $::design} { set mode_pins [get_pins u_mbist_mode_sync.stable*/Q] }
     unset_case_analysis $mode_ports
-    unset_case_analysis $mode_pins
+    if {[llength $mode_pins]} { unset_case_analysis $mode_pins }
     set_false_path -from $mode_ports
-    set_false_path -through $mode_pins
+    if {[llength $mode_pins]} { set_false_path -through $mode_pins }
 }
 
 # Endpoints that an asynchronous port reaches are timed by their bound

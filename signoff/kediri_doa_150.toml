@@ -1,15 +1,16 @@
-include = ["signoff/kediri_doa_150.limits.toml", "signoff/faults.toml", "signoff/faults_power.toml",
+include = ["signoff/kediri_doa_150.limits.toml", "signoff/faults.toml", "signoff/faults_mode.toml", "signoff/faults_power.toml",
            "signoff/faults_placed.toml", "signoff/faults_model.toml"]
 design = "build/kediri_doa_150/design.json"
 
 # PLANTED FAULTS
 [vars]
 build = "build/kediri_doa_150"
-rtl = "build/kediri_doa_eco1/src/rtl"
+rtl = "build/kediri_doa_mend/src/rtl"
 make = "make LEVEL=kediri_doa_150"
+constraints = "constraints/kediri_doa_150"
 suffix = ""
-skipped_chain = "chain 3 has 1039 flops in the netlist and 1040 in the report"
-long_chain = "chain 0 has 1079 flops, over the 1051 that even chains allow"
+skipped_chain = "chain 3 has 1042 flops in the netlist and 1043 in the report"
+long_chain = "chain 0 has 1082 flops, over the 1054 that even chains allow"
 
 [files]
 synth = "build/kediri_doa_150/synth/kediri_doa.v"
@@ -103,7 +104,7 @@ reason = "held by the bridge from before the request rises until the acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata_q", "u_regs.ack_err_q"]
-reason = "held by the register file while the acknowledge is high; the bridge samples them only after its synchronized acknowledge"
+reason = "held by the register file while the acknowledge is high, with no reset, so that a core reset leaves them as they are; the bridge samples them only after its synchronized acknowledge"
 
 # RELEASE 1.1 OUTLINE AND PINS
 [frozen]

@@ -1,4 +1,4 @@
-include = ["signoff/kediri_doa_lp.limits.toml", "signoff/faults.toml", "signoff/faults_placed.toml",
+include = ["signoff/kediri_doa_lp.limits.toml", "signoff/faults.toml", "signoff/faults_mode.toml", "signoff/faults_placed.toml",
            "signoff/faults_model.toml"]
 design = "build/kediri_doa_lp/design.json"
 
@@ -9,9 +9,10 @@ design = "build/kediri_doa_lp/design.json"
 build = "build/kediri_doa_lp"
 rtl = "build/kediri_doa_lp/src/rtl"
 make = "make LEVEL=kediri_doa_lp"
+constraints = "constraints/kediri_doa_lp"
 suffix = ""
-skipped_chain = "chain 3 has 1039 flops in the netlist and 1040 in the report"
-long_chain = "chain 0 has 1079 flops, over the 1051 that even chains allow"
+skipped_chain = "chain 3 has 1042 flops in the netlist and 1043 in the report"
+long_chain = "chain 0 has 1081 flops, over the 1055 that even chains allow"
 
 [files]
 synth = "build/kediri_doa_lp/synth/kediri_doa.v"
@@ -137,7 +138,7 @@ reason = "held by the bridge from before the request rises until the acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata_q", "u_regs.ack_err_q"]
-reason = "held by the register file while the acknowledge is high; the bridge samples them only after its synchronized acknowledge"
+reason = "held by the register file while the acknowledge is high, with no reset, so that a core reset leaves them as they are; the bridge samples them only after its synchronized acknowledge"
 
 # RELEASE 1.1 OUTLINE AND PINS
 [frozen]

@@ -11,10 +11,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 # Memory BIST runs with every clock gate following its enable.
 set_case_analysis 0 [get_ports scan_en]
-# mbist_mode is used only behind its synchronizer, so the mode is held at the
-# synchronizer's output flop. The port and the first stage keep their own
-# bounded path below.
-set_case_analysis 1 [get_pins u_mbist_mode_sync.stable*/Q]
+# Memory BIST: mbist_mode is held high at the port. Its synchronizer's
+# fan-out is timed as in function.
+set_case_analysis 1 [get_ports mbist_mode]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -72,8 +71,7 @@ set_false_path -hold -from [get_ports rst_n]
 # presetn is released through the pclk reset synchronizer in the same way.
 set_max_delay 6.6 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
-# mbist_mode changes at any time and enters the clk domain through its
-# synchronizer.
+# mbist_mode is held in BIST, so its bound from function times nothing here.
 set_max_delay 6.6 -ignore_clock_latency -from [get_ports mbist_mode]
 set_false_path -hold -from [get_ports mbist_mode]
 

@@ -12,10 +12,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 # Scan shift: every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# mbist_mode is used only behind its synchronizer, so the mode is held at the
-# synchronizer's output flop. The port and the first stage keep their own
-# bounded path below.
-set_case_analysis 0 [get_pins u_mbist_mode_sync.stable*/Q]
+# Scan shift: mbist_mode is held low at the port. The synchronizer's flops
+# are on the chains, so their shift hops are timed for setup and hold.
+set_case_analysis 0 [get_ports mbist_mode]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -60,8 +59,7 @@ set_false_path -hold -from [get_ports rst_n]
 # presetn reaches every pclk flop in the same way.
 set_max_delay 6.6 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
-# mbist_mode changes at any time and enters the clk domain through its
-# synchronizer.
+# mbist_mode is held in shift, so its bound from function times nothing here.
 set_max_delay 6.6 -ignore_clock_latency -from [get_ports mbist_mode]
 set_false_path -hold -from [get_ports mbist_mode]
 

@@ -11,10 +11,6 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan shift is off and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
-# mbist_mode is used only behind its synchronizer, so the mode is held at the
-# synchronizer's output flop. The port and the first stage keep their own
-# bounded path below.
-set_case_analysis 0 [get_pins u_mbist_mode_sync.stable*/Q]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -73,7 +69,7 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 # mbist_mode changes at any time and enters the clk domain through its
-# synchronizer.
+# synchronizer. The synchronizer's output launches ordinary clk paths.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports mbist_mode]
 set_false_path -hold -from [get_ports mbist_mode]
 
