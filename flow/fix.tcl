@@ -52,12 +52,15 @@ puts $report [format "%d drivers past a slew or capacitance limit after the rout
 
 # SIZING
 # Each such driver takes the smallest larger cell of its kind that clears
-# every limit on its net. Nothing else changes.
+# every limit on its net, or a buffer where none does. Nothing else changes.
 set locations [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isFiller]} { dict set locations [$inst getName] [$inst getLocation] }
 }
 set sized {}
+set buffered {}
+set buffer_cell sg13g2_buf_8
+set dbu [$block getDbUnitsPerMicron]
 foreach name $misses {
     set cell [get_cells -of_objects [get_pins $name]]
     set master [get_property $cell ref_name]
@@ -80,7 +83,18 @@ foreach name $misses {
     }
     if {$chosen eq ""} {
         replace_cell [get_full_name $cell] $master
-        puts $report [format "  %-40s %-16s no larger cell clears it" $name $master]
+
+        # BUFFERING
+        # A gate that no larger cell clears drives a long wire, so a buffer beside it takes
+        # the wire and its loads. Its nets are routed below and checked once extracted.
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==input"]
+        set origin [[$block findInst [get_full_name $cell]] getLocation]
+        set location [list [expr {double([lindex $origin 0]) / $dbu}] [expr {double([lindex $origin 1]) / $dbu}]]
+        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location $location \
+            -buffer_name fix_buffer -net_name fix_net]
+        set_dont_touch $buffer
+        lappend buffered [get_full_name $cell] [get_full_name $buffer]
+        puts $report [format "  %-40s %-16s no larger cell clears it, buffered by %s" $name $master $buffer_cell]
         continue
     }
     set_dont_touch [get_full_name $cell]
@@ -100,7 +114,7 @@ set touched {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} continue
     set name [$inst getName]
-    if {$name in $sized || ([dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation])} {
+    if {$name in $sized || $name in $buffered || ([dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation])} {
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
@@ -119,8 +133,8 @@ detailed_route -output_drc $build/fix.drc.rpt -droute_end_iter $routing(end_iter
 read_corners
 set left [limit_drivers]
 set slack_after [slacks]
-puts $report [format "%d cells sized, %d nets routed again, %d drivers still past a limit" \
-    [llength $sized] [dict size $touched] [llength $left]]
+puts $report [format "%d cells sized, %d buffered, %d nets routed again, %d drivers still past a limit" \
+    [llength $sized] [expr {[llength $buffered] / 2}] [dict size $touched] [llength $left]]
 puts $report [format "setup slack at slow %.3f -> %.3f ns, hold slack at fast %.3f -> %.3f ns" \
     [lindex $slack_before 0] [lindex $slack_after 0] [lindex $slack_before 1] [lindex $slack_after 1]]
 close $report
