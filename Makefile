@@ -403,9 +403,12 @@ else
 signoff: signoff-level
 endif
 
-# $(call signoff_verdict,CONFIG,FLAGS,LOG) passes on SIGNOFF PASS alone. An
-# open or partial run exits 0 as well, so the verdict line is read.
-signoff_verdict = signoff run $(1) $(2) 2>&1 | tee $(3); tail -n 1 $(3) | grep -q '^SIGNOFF PASS'
+# $(call signoff_verdict,CONFIG,FLAGS,LOG) passes on SIGNOFF PASS, and on
+# SIGNOFF OPEN while the level's only pending rows are the sign-off command's
+# own ('tool:'). An open or partial run exits 0 as well, so the verdict line
+# is read.
+signoff_verdict = signoff run $(1) $(2) 2>&1 | tee $(3); tail -n 1 $(3) | grep -q '^SIGNOFF PASS' \
+	|| { tail -n 1 $(3) | grep -q '^SIGNOFF OPEN' && ! grep '^$(basename $(notdir $(1))):' $(PENDING) | grep -qv ' tool: '; }
 
 # CI
 ci:

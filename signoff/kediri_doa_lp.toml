@@ -19,10 +19,12 @@ synth = "build/kediri_doa_lp/synth/kediri_doa.v"
 def = "build/kediri_doa_lp/layout/final.def"
 gds = "build/kediri_doa_lp/layout/final.gds"
 
-# The GDS carries the metal and Activ fill, which the main and extra rules
-# check. The kit's density deck is left off, because it holds the die to
-# chip-level minima (TopMetal2 at 25% among them), and those are judged at
-# the SoC over the block's fill.
+# The GDS carries the metal and Activ fill, which the main, extra and density
+# rules check. The block leaves TopMetal2 to the SoC, so the die's TopMetal2
+# minimum (TM2.c) stays open in signoff/pending, and the density check that
+# no TopMetal2 is drawn stands in for it.
+[decks]
+density = true
 
 [power]
 workload = "test=workload"
