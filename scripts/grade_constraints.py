@@ -65,13 +65,18 @@ MODE_SYNC_PORT = {
 }
 MODE_SYNC_BOUND = re.compile(
     r"^# mbist_mode changes at any time and enters the clk domain through its\n"
-    r"# synchronizer\.\n", re.M)
-MODE_SYNC_BOUND_NOTE = {
-    "func": ("# mbist_mode changes at any time and enters the clk domain through its\n"
-             "# synchronizer. The synchronizer's output launches ordinary clk paths.\n"),
-    "shift": "# mbist_mode is held in shift, so its bound from function times nothing here.\n",
-    "mbist": "# mbist_mode is held in BIST, so its bound from function times nothing here.\n",
-}
+    r"# synchronizer\.\n"
+    r"(set_max_delay \S+ -ignore_clock_latency -from \[get_ports mbist_mode\]\n"
+    r"set_false_path -hold -from \[get_ports mbist_mode\]\n)", re.M)
+
+
+def mode_sync_bound(match, mode):
+    """Function keeps the port's bound. Shift and BIST hold the port, where
+    the bound would match no path, so it is dropped."""
+    if mode != "func":
+        return ""
+    return ("# mbist_mode changes at any time and enters the clk domain through its\n"
+            "# synchronizer. The synchronizer's output launches ordinary clk paths.\n" + match.group(1))
 
 
 def free_mode_sync(text, mode):
@@ -80,9 +85,9 @@ def free_mode_sync(text, mode):
     if holds != [MODE_SYNC_VALUE[mode]]:
         fail(f"{mode}: expected one case analysis of {MODE_SYNC_VALUE[mode]} on u_mbist_mode_sync, found {holds}")
     text = MODE_SYNC_HOLD.sub(lambda match: MODE_SYNC_PORT[mode], text)
-    text, count = MODE_SYNC_BOUND.subn(lambda match: MODE_SYNC_BOUND_NOTE[mode], text)
+    text, count = MODE_SYNC_BOUND.subn(lambda match: mode_sync_bound(match, mode), text)
     if count != 1:
-        fail(f"{mode}: the note on mbist_mode's bound matched {count} times, expected 1")
+        fail(f"{mode}: mbist_mode's bound matched {count} times, expected 1")
     return text
 
 

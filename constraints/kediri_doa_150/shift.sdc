@@ -59,9 +59,6 @@ set_false_path -hold -from [get_ports rst_n]
 # presetn reaches every pclk flop in the same way.
 set_max_delay 6.6 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
-# mbist_mode is held in shift, so its bound from function times nothing here.
-set_max_delay 6.6 -ignore_clock_latency -from [get_ports mbist_mode]
-set_false_path -hold -from [get_ports mbist_mode]
 
 # PCLK TO CLK
 # The bridge holds request, address and data in pclk flops until the

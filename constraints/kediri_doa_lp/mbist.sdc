@@ -71,9 +71,6 @@ set_false_path -hold -from [get_ports rst_n]
 # presetn is released through the pclk reset synchronizer in the same way.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
-# mbist_mode is held in BIST, so its bound from function times nothing here.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports mbist_mode]
-set_false_path -hold -from [get_ports mbist_mode]
 
 # PCLK TO CLK
 # The bridge holds request, address and data in pclk flops until the
