@@ -13,6 +13,30 @@ place in the SoC.
 
 ![Routed layout](doc/routed.png)
 
+## State of this checkout
+
+The figures and verdicts in the sections below are those of the earlier
+layouts and no longer describe what `make` builds. Releases 1.0 and 1.1 are
+withdrawn: their RTL can corrupt a steering table word at a core reset and
+end a cut-short read OKAY with wrong data. Releases 1.2 and 1.3 take the
+reset and BIST mend (`eco/mend_rtl.patch`, `eco/mend_tb.patch`), timed
+synchronized `mbist_mode` paths and the kit's density deck, and are laid out
+anew. At 6fbc13a:
+
+- The 150 MHz grade's new layout ran the whole sign-off at 9d4c37f:
+  SIGNOFF FAIL, 29 checks passed, setup +0.315 ns, hold +0.090 ns,
+  63.72 mW. The density deck passed every rule but `TM2.c`, which stays
+  open as a `tool:` row in `signoff/pending`. The `exceptions` check failed
+  on mbist_mode's bound in shift and mbist, which 6fbc13a removes. It has
+  not been signed off again since.
+- The low-power base's new layout misses the 3.0 ns insertion delay limit
+  at the slow corner after routing (3.125 ns, 2.844 ns at the clock-tree
+  stage). A tighter clock slew aim (0.12 ns) gave 3.254 ns, an estimate
+  with Metal3's RC changed nothing, and sizing every buffer on the late
+  paths broke setup. It is open, and the base was not signed off.
+- With density on, no level can reach SIGNOFF PASS or pass `--release`
+  while `TM2.c` is open.
+
 ## Releases
 
 Each column is the release's signed-off layout, with its figures from the
