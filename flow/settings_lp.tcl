@@ -22,3 +22,7 @@ set cts(options) {-tree_buf {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clus
 set cts(clock_slew) 0.15
 set cts(skew_limit) 0.55
 set cts(trunk_gate) u_trunk_gate.u_cell
+# A buf_16 drives 1 mm of the upper metals within the slew aim, so the
+# trunk's repeaters may stand that far apart. At 500 um the trunk to the far
+# units was a chain of buf_8 with one load each.
+set cts(buffer_distance) 1000
