@@ -1,5 +1,5 @@
---- a/tb/kediri_doa_tb.sv	2026-12-22 07:02:54.553505335 +0000
-+++ b/tb/kediri_doa_tb.sv	2026-12-22 07:02:54.561041470 +0000
+--- a/tb/kediri_doa_tb.sv	2026-12-22 16:31:08.851141399 +0000
++++ b/tb/kediri_doa_tb.sv	2026-12-22 16:31:08.853659102 +0000
 @@ -606,6 +606,28 @@
      if (start) write_reg(CONTROL, 32'h1);
    endtask
@@ -201,7 +201,7 @@
    // RUN: PCLK RESET
    task automatic preset_during_write(input logic [11:0] address, input logic [31:0] value,
                                       input logic [31:0] field, input real offset, input string name);
-@@ -1818,10 +1993,54 @@
+@@ -1818,10 +1993,64 @@
    endtask
  
    // RUN: MBIST
@@ -209,7 +209,9 @@
 +  // Result words that leave before the reset are not checked.
 +  task automatic leave_bist(input int settle, input string what);
 +    logic [31:0] data;
++    logic [47:0] word;
 +    int ignored;
++    int background_addresses[8] = '{0, 5, 10, 15, 262, 521, 771, 1023};
 +    #(2.1);
 +    mbist_mode = 1'b0;
 +    wait_cycles(20);
@@ -224,6 +226,14 @@
 +    rst_n = 1'b1;
 +    wait_cycles(8);
 +    wait_relink(what);
++
++    // The march leaves data 0, the 01 background, in the steering banks.
++    foreach (background_addresses[k]) begin
++      read_table_word(background_addresses[k], word);
++      if (word !== {24{2'b01}})
++        fail($sformatf("%s: table word %0d reads %012h after the march, not the 01 background", what,
++                       background_addresses[k], word));
++    end
 +    while (sender_busy) next_cycle();
 +    check_results = 1'b1;
 +    expect_results = 1'b1;
@@ -257,7 +267,7 @@
      write_reg(CONTROL, 32'h1);
  
      // a detection in flight when the mode rises, and another offered during it
-@@ -1840,6 +2059,7 @@
+@@ -1840,6 +2069,7 @@
        send_detection(1 % detections);
      join_none
      while (mbist_done !== 1'b1) next_cycle();
@@ -265,7 +275,7 @@
      $display("FIGURE mbist_cycles %0d", cycle - start);
      if (mbist_fail !== 1'b0) fail("mbist_fail is high after the march");
      if (good_frames != 1 || frame_beats != 0) fail("a beat was taken while mbist_mode was high");
-@@ -1851,25 +2071,18 @@
+@@ -1851,25 +2081,18 @@
      expect_error_read(TABLE_DATA_LO, "table while in BIST");
      if (ignored_words != 0) note($sformatf("%0d result words left during BIST and were not checked", ignored_words));
  

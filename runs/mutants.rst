@@ -50,3 +50,42 @@ each judged to change nothing at the ports under any legal input:
 
 Each was run by hand in a copy of the RTL with the change applied, and all
 eleven testbench runs passed on it.
+
+Mutants of the mended RTL
+-------------------------
+
+The reset and BIST mend changes the RTL, so sign-off draws its mutants anew
+for releases 1.2 and 1.3. The first sign-off of the mended grade caught 28
+of 30 and 19 of 20. Survivors 9 and 93 are the ones judged above, on code
+that the mend does not touch. Survivor 26 was new:
+
+.. code-block:: text
+
+    survivor 26 (all): doa_sram_control.v:171: u_steer_ram2.u_control.bit_q inverted
+
+The BIST data bit then selects the other background for both the data that
+the march writes and the data that the comparator expects, so the march
+passes. What it leaves in the bank differs: the specification's March C-
+ends on data 0, the ``01`` background (0x5555...), in every word, and the
+steering banks can be read over APB. The bench's exit from BIST now reads
+eight table words after the relink and before the reload, and requires the
+background.
+
+The first version read words 0 to 3, 256, 512, 768 and 1023. On a copy of
+the mended RTL with the bit inverted in every wrapper, the ``mbist`` run
+failed, but sign-off's own mutant 26 survived again, and a copy with the
+bit inverted in ``u_steer_ram2`` alone passed. The bank is picked by
+TABLE_ADDR bits 3:2, so those words lay in banks 0 and 3 only. The words
+are now 0, 5, 10, 15, 262, 521, 771 and 1023, two in each bank. On the copy
+with ``u_steer_ram2`` alone inverted, at 6.666 ns, the run failed:
+
+.. code-block:: text
+
+    BENCH FAIL 64534.300 ns: after the reset that ends BIST: table word 10 reads aaaaaaaaaaaa
+    after the march, not the 01 background
+    BENCH FAIL 65914.300 ns: after the reset that ends BIST: table word 521 reads aaaaaaaaaaaa
+    after the march, not the 01 background
+
+and it passed on the mended RTL. Sign-off's mutants check on release 1.2,
+run by ``make ci`` on this change, then caught 29 of 30 and 19 of 20, and
+survivors 9 and 93 are left, both judged above.
