@@ -411,18 +411,16 @@ signoff_verdict = signoff run $(1) $(2) 2>&1 | tee $(3); tail -n 1 $(3) | grep -
 	|| { tail -n 1 $(3) | grep -q '^SIGNOFF OPEN' && ! grep '^$(basename $(notdir $(1))):' $(PENDING) | grep -qv ' tool: '; }
 
 # CI
+# CI checks the two offered releases. Their layouts take release 1.1's pins,
+# so release 1.0 and ECO 1 are built first.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) eco1-design
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(ECO1_DIR)/signoff_ci
 	$(MAKE) grade-design
-	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_DIR)/signoff_ci
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_DIR)/signoff_ci
 	$(MAKE) lp-design
 	signoff run $(LP_CONFIG) --only lock,design,bench --out $(LP_DIR)/signoff_ci
-	$(MAKE) place
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(MAKE) eco1
+	$(MAKE) LEVEL=$(GRADE) place equivalence early check-floorplan
+	$(MAKE) LEVEL=$(LP) place equivalence early check-floorplan
 
 clean:
 	rm -rf $(BUILD) $(ECO1_DIR) $(GRADE_DIR) $(LP_DIR)
@@ -827,7 +825,7 @@ ifeq ($(LEVEL),$(DESIGN))
 endif
 
 # RELEASE DEFS
-# The routed DEFs of releases 1.0, 1.1 and 1.2 must rebuild byte for byte.
+# The routed DEFs of releases 1.0, 1.1, 1.2 and 1.3 must rebuild byte for byte.
 # A missing DEF fails too.
 RELEASE_DEFS := signoff/release_defs.sha256
 .PHONY: release-defs
