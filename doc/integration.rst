@@ -7,21 +7,26 @@ the point-cloud buffer on the same clock, and is set up over APB on
 ``pclk`` (50 MHz, asynchronous). Its function, ports and registers are in
 the Kediri-DOA specification and the Kediri-DOA interface description.
 These notes give what chip integration needs to place, power, clock, time
-and test it. ``make handoff`` collects every view into
-``build/kediri_doa/handoff/`` with a list of SHA-256 checksums.
+and test it. ``make handoff`` collects every view of a level into its
+``handoff/`` folder with a list of SHA-256 checksums.
 
-The layout described here is release 1.0, signed off on the content of
-commit c2ffc69 ("Sign-off as a block"), whose layout is that of 001541b. Its
-power grid has the Metal5 edge segments closed over the macro halos, and its
-GDS carries metal and Activ fill. That run ended SIGNOFF PASS with 30 checks
-passed, and the project's own checks all passed on the same build.
+Two releases are offered, and both take the same place in the SoC: release
+1.2, a 150 MHz grade, and release 1.3, a low-power base at 137.5 MHz. They
+share the die, outline, pins and supply pads of release 1.0, which these
+notes describe first, and differ from it in the register path, timing, the
+clock tree and power, as the sections at the end give. Releases 1.0 and 1.1
+are withdrawn, because a core reset in traffic can corrupt a steering table
+word or end a read OKAY with wrong data. ``make LEVEL=kediri_doa_150
+handoff`` and ``make LEVEL=kediri_doa_lp handoff`` collect each release's
+views into ``build/kediri_doa_150/handoff/`` and
+``build/kediri_doa_lp/handoff/``.
 
-Power figures are from "Power on the routed netlist", and the figures seen
-from the SoC's side from "Hand-off views, first look". Both read the layout
-of 001541b.
-
-Release 1.1 and the 150 MHz grade, release 1.2, take the same place in the
-SoC. Their differences are given at the end.
+Figures in the sections up to "Views" were measured on release 1.0's layout
+(commit c2ffc69, "Sign-off as a block" in the run records), whose die, pins,
+supply pads and grid the two releases keep. Power figures there are from
+"Power on the routed netlist" and those seen from the SoC's side from
+"Hand-off views, first look". Each release's own timing, tree and power
+figures are in its section.
 
 Abstract
 --------
@@ -66,8 +71,8 @@ the die and over each 800 um window, as measured in "Metal fill and
 density" (section Density before and after fill).
 
 The block meets the kit's density rules on every layer that it draws. The
-kit's density deck, run by sign-off on the layout of 001541b, failed only
-TM2.c ("Metal fill and density", section TopMetal2). The block draws no
+kit's density deck runs in every sign-off, and on the layouts of releases
+1.2 and 1.3 it failed only TM2.c ("Reset and BIST mend", section Density). The block draws no
 TopMetal2, which belongs to the SoC over the whole die. The SoC runs the
 density deck at chip level, where its own TopMetal2 routing, supply taps and
 fill must bring TM2.c to 25% over the block's area.
@@ -764,19 +769,14 @@ These figures are estimates:
 - The clock-tree table comes from the project's check of the routed tree,
   not from sign-off, whose clock check reads the slow corner alone.
 
-Release 1.1 (ECO 1)
--------------------
+Register path
+-------------
 
-Release 1.1 is release 1.0 with ECO 1, a change of the register path's
-reset handling made on release 1.0's routed database ("ECO 1, register
-path across resets"). Nothing changes at the pins or in the abstract. The
-LEF of the ECO's hand-off build equals release 1.0's in its outline, its
-226 pins and its obstructions. The timing views differ only in the pin
-capacitance of 41 APB pins (33 or 34 at each corner), by at most 0.7 fF,
-because the nets behind them were routed again.
-
-Software sees three changes, which the interface description gives
-("Where requests meet"):
+Releases 1.2 and 1.3 carry two changes of the register path over release
+1.0: ECO 1 ("ECO 1, register path across resets" in the run records) and
+the reset and BIST mend ("Reset and BIST mend"). Nothing changes at the pins
+or in the abstract. Software sees these differences, which the interface
+description gives ("Where requests meet"):
 
 - After power-on and after every core reset, the register path relinks
   before it serves an access. An access that meets the relink ends with
@@ -784,42 +784,41 @@ Software sees three changes, which the interface description gives
   The start-up sequence therefore reads CAPABILITY until it answers OKAY.
 - After an APB reset alone, the first access waits with PREADY low until
   the register file has answered a flush, and is then served.
-- A response that a core reset cuts short ends with PSLVERR. In release
-  1.0 a read could end OKAY with 0.
+- A response that a core reset cuts short ends with PSLVERR, never OKAY.
+- The steering tables keep their contents through a core reset, and a table
+  write in flight when the reset falls completes or is never made, so no
+  reload is needed after a core reset.
 
-These hold at any pclk up to 50 MHz. The APB timing budgets, clocks,
-supply, test and BIST are as for release 1.0. ``make handoff-eco1``
-collects the ECO's views into ``build/kediri_doa_eco1/handoff/``.
+These hold at any pclk up to 50 MHz.
 
 Release 1.2 (150 MHz grade)
 ---------------------------
 
-Release 1.2 is a second product beside release 1.1: the same function,
-implemented anew for a 6.666 ns ``clk`` ("150 MHz grade", in the run
-records). It drops into release 1.1's place in the SoC floorplan without a
-change:
+Release 1.2 is the same function implemented for a 6.666 ns ``clk`` ("150
+MHz grade" and "Reset and BIST mend", in the run records). It drops into
+release 1.0's place in the SoC floorplan without a change:
 
 - The die, the outline, the 224 signal pins with their order, layers and
   shapes, and the six TopMetal1 landing pads of each rail are release
-  1.1's. ``make abstract-150`` compares the two LEF abstracts and finds them
-  equal in outline and in all 226 pins, and sign-off's frozen table holds
-  ports, pins, pin order and outline to release 1.1's routed DEF. The
-  obstructions are the same as well, and the LEF differs only in the
-  antenna figures of its pins, because the wires inside are new.
-- Software sees release 1.1's register map and reset behaviour.
+  1.0's. ``make abstract-150`` compares the LEF abstract with ECO 1's, whose
+  pins are release 1.0's, in outline and in all 226 pins, and sign-off's
+  frozen table holds ports, pins, pin order and outline to ECO 1's routed
+  DEF. The LEF differs only in the antenna figures of its pins, because the
+  wires inside are new.
+- Software sees the register path above.
 - The APB, snapshot and result budgets keep their absolute delays, the test
   ports take 40% of the new period (2.666 ns), and ``pclk`` stays at 20 ns.
 
 What changes is timing, the tree and power. ``make handoff-150`` collects
-the grade's views into ``build/kediri_doa_150/handoff/``, with its own SDC
-files from ``constraints/kediri_doa_150/``.
+the views into ``build/kediri_doa_150/handoff/``, with the SDC files from
+``constraints/kediri_doa_150/``.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure
-     - Release 1.1
+     - Release 1.1 (withdrawn)
      - Release 1.2
      - Source
    * - ``clk`` period
@@ -832,67 +831,67 @@ files from ``constraints/kediri_doa_150/``.
      - constraints
    * - Insertion delay, slow, typ, fast
      - 2.367, 1.489, 1.000 ns
-     - 2.539, 1.620, 1.102 ns
+     - 2.626, 1.674, 1.141 ns
      - clock-tree check, routed
    * - Skew, slow, typ, fast
      - 0.279, 0.188, 0.140 ns
-     - 0.510, 0.324, 0.225 ns
+     - 0.549, 0.352, 0.243 ns
      - clock-tree check, routed
    * - ``clk`` latency in the views, slow and fast
      - 2.050 to 2.398, 0.841 to 1.019 ns
-     - 2.028 to 2.545, 0.878 to 1.105 ns
+     - 2.076 to 2.633, 0.899 to 1.145 ns
      - empty top (``make handoff-open-150``)
    * - Full-load power, sign-off
      - 57.2 mW
-     - 62.8 mW
+     - 63.7 mW
      - sign-off ``power``
    * - Full-load cell power, typical
      - 45.4 mW
-     - 49.9 mW
+     - 50.8 mW
      - ``make power-ratios``
    * - Static drop, full load
      - 0.55%
-     - 0.60%
+     - 0.65%
      - sign-off ``ir``
 
-The skew is larger because 88 of the lanes' first product registers sit
-behind useful-skew buffers of 0.13 to 0.34 ns. The latest sink is one of
-them, and the check of the routed tree holds skew under 0.55 ns. The CFAR
-block's and the point-cloud buffer's flops must still be balanced to the
-block's insertion delay, now about 2.29 ns at the slow corner (the middle of
-2.028 and 2.545 ns). In the empty top with that balance, every interface
-kept a positive slack at both corners. The tightest were ``res_ready`` in,
-at +0.52 ns of setup at the slow corner, and ``res_data`` out, at +0.13 ns
-of hold at the fast corner.
+The skew is larger because the lanes' first product registers sit behind
+useful-skew buffers. The latest sink is one of them, and the check of the
+routed tree holds skew under 0.55 ns. The CFAR block's and the point-cloud
+buffer's flops must be balanced to the block's insertion delay, about
+2.35 ns at the slow corner (the middle of 2.076 and 2.633 ns) and 1.02 ns at
+the fast one. In the empty top with that balance, every interface kept a
+positive slack at both corners. The tightest were ``res_ready`` in, at
++0.64 ns of setup at the slow corner, and ``res_data`` out, at +0.14 ns of
+hold at the fast corner.
 
-Power scales with the clock: full load is about 10% higher, and the idle
-and quarter-rate runs stay at 10.1% and 32.9% of it. The supply figures
-above scale with it, and the drop stays far inside its limit.
+Power scales with the clock: full load is about 10% higher than release
+1.1's, and the idle and quarter-rate runs stay at 9.7% and 32.7% of it.
+The supply figures above scale with it, and the drop stays far inside its
+limit.
 
 Release 1.3 (low-power base)
 ----------------------------
 
-Release 1.3 (released at the content of e3f2a5d, with the layout of
-98f2925) is the 137.5 MHz product built anew for less power: release
-1.1's function and detection rate, with sign-off's full-load power at
-48.1 mW against 57.2 mW and idle standard-cell power at 0.44 mW against
-4.55 mW ("Power recovery", in the run records). It drops into release
-1.1's place without a change:
+Release 1.3 is the 137.5 MHz product built for less power ("Power
+recovery" and "Reset and BIST mend", in the run records): the same function
+and detection rate, with sign-off's full-load power at 48.3 mW against
+57.2 mW for release 1.1 and idle standard-cell power at 0.51 mW against
+4.55 mW. It drops into release 1.0's place without a change:
 
 - The die, the outline, the 224 signal pins with their order, layers and
-  shapes, and the supply pads are release 1.1's. ``make abstract-lp``
-  compares the two LEF abstracts in outline and in all 226 pins, and
-  sign-off's frozen table holds ports, pins, pin order and outline to
-  release 1.1's routed DEF.
-- Software sees release 1.1's register map and reset behaviour, with the
-  same cycle counts in every bench run.
+  shapes, and the supply pads are release 1.0's. ``make abstract-lp``
+  compares the LEF abstract with ECO 1's in outline and in all 226 pins,
+  and sign-off's frozen table holds ports, pins, pin order and outline to
+  ECO 1's routed DEF.
+- Software sees the register path above, with the same cycle counts in
+  every bench run as release 1.2.
 - The constraints are release 1.0's, in ``constraints/kediri_doa_lp/``.
 
 What changes is the clock tree, power, the timing views and the spares.
 ``make handoff-lp`` collects the views into ``build/kediri_doa_lp/handoff/``.
 
 An idle trunk gate sits in the first row above the ``clk`` pin, and the
-whole tree hangs behind it but for 18 flops. It closes one cycle after the
+whole tree hangs behind it but for 20 flops. It closes one cycle after the
 engine, the register file's handshake and every wake term have gone quiet,
 and opens on the next snapshot beat, APB access, reset or ``mbist_mode``
 (the specification, section "Idle trunk gate"). The SoC sees
@@ -900,53 +899,54 @@ no difference at the ports: ``snap_ready`` stays low while the engine
 sleeps, as it did while the intake's own gate was closed, and the first
 beat after an idle gap waits two cycles. ``scan_en`` opens the gate in
 shift. The tree's buffers are sized to their loads, so it is deeper and
-slower than release 1.1's.
+slower than release 1.1's, with buf_16 repeaters up to 1 mm apart on its
+trunk.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure
-     - Release 1.1
+     - Release 1.1 (withdrawn)
      - Release 1.3
      - Source
    * - Insertion delay, slow, typ, fast
      - 2.367, 1.489, 1.000 ns
-     - 2.972, 1.853, 1.209 ns
+     - 2.705, 1.714, 1.136 ns
      - clock-tree check, routed
    * - Skew, slow, typ, fast
      - 0.279, 0.188, 0.140 ns
-     - 0.495, 0.306, 0.194 ns
+     - 0.474, 0.298, 0.198 ns
      - clock-tree check, routed
    * - Full-load power, sign-off
      - 57.2 mW
-     - 48.1 mW
+     - 48.3 mW
      - sign-off ``power``
    * - Full load, slow, typical, fast (with SRAMs)
      - 41.8, 50.3, 61.8 mW
-     - 35.0, 41.6, 50.6 mW
+     - 35.2, 41.7, 50.8 mW
      - ``make power-corners``, ``make power-ratios``
    * - Quarter rate, slow, typical, fast
      - 12.7, 15.3, 18.8 mW
-     - 8.7, 10.3, 12.5 mW
+     - 8.8, 10.4, 12.6 mW
      - the same
    * - Idle, slow, typical, fast
      - 3.7, 4.6, 5.6 mW
-     - 0.41, 0.44, 0.55 mW
+     - 0.46, 0.51, 0.63 mW
      - the same
 
 The CFAR block's and the point-cloud buffer's flops must be balanced to the
 new insertion delay. Opened in an empty top (``make handoff-open-lp``),
-the slow view puts ``clk`` at the block's pins 2.478 to 2.978 ns after the
-port, so the SoC's flops sit at 2.728 ns against 2.229 ns for release 1.1
-(``make handoff-open-eco1``), and at 1.115 ns against 0.931 ns at the fast
-corner. Every interface then has positive setup and hold slack, the least
-1.102 ns of setup (test out) and 0.357 ns of hold (results out) at the slow
-corner. ``pclk`` sits at 0.994 ns. The hand-off folders of releases 1.1
-and 1.3 hold the power reports of the three runs at the typical corner
-and, as ``*.slow.rpt`` and ``*.fast.rpt``, at the other two. The supply
-current at full load falls with the power, so the drop and the pads'
-current stay inside what release 1.1 needed.
+the slow view puts ``clk`` at the block's pins 2.232 to 2.711 ns after the
+port, so the SoC's flops sit at 2.471 ns against 2.229 ns for release 1.1,
+and at 1.038 ns against 0.931 ns at the fast corner. Every interface then
+has positive setup and hold slack, the least 1.080 ns of setup
+(``snap_ready`` out) and 0.392 ns of hold (results out) at the slow corner,
+and 0.139 ns of hold (results out) at the fast corner. ``pclk`` sits at
+1.046 ns. The hand-off folder holds the power reports of the three runs at
+the typical corner and, as ``*.slow.rpt`` and ``*.fast.rpt``, at the other
+two. The supply current at full load falls with the power, so the drop and
+the pads' current stay inside what release 1.1 needed.
 
 Spare cells
 ~~~~~~~~~~~

@@ -196,5 +196,42 @@ What was not checked
   above. Clock nets keep the fill away as critical nets do.
 - Density was measured by our own script. The kit's density deck, run once
   by sign-off on this GDS, failed ``TM2.c`` alone, with every fill rule of
-  the extra deck clean ("Sign-off with fill and density"). Sign-off now
-  leaves that deck to the SoC.
+  the extra deck clean ("Sign-off with fill and density").
+
+The density deck on releases 1.2 and 1.3
+----------------------------------------
+
+Sign-off runs the kit's density deck again on every level
+(``[decks] density = true``). On the new layouts of releases 1.2 and 1.3,
+signed off side by side at 53bc504 ("Reset and BIST mend"), it passed every
+rule but ``TM2.c``, the die's 25% minimum of TopMetal2, with the same fill
+script and settings as above. ``TM2.c`` stays open as a ``tool:`` row for
+each level in ``signoff/pending``, and ``make density``, which fails on any
+TopMetal2 drawn, stands in for it. Our own figures of the two final GDS
+files:
+
+.. code-block:: text
+
+    release 1.2   die_%  window_min_%  window_max_%
+    Activ         37.13     36.33     38.12
+    GatPoly       21.40     19.42     23.36
+    Metal1        36.19     31.51     38.44
+    Metal2        38.22     28.22     44.51
+    Metal3        37.43     25.33     44.96
+    Metal4        40.54     28.06     46.99
+    Metal5        44.61     26.12     50.53
+    TopMetal1     37.30     35.20     38.16
+    TopMetal2      0.00      0.00      0.00
+
+    release 1.3   die_%  window_min_%  window_max_%
+    Activ         36.53     35.08     37.97
+    GatPoly       21.54     19.13     23.71
+    Metal1        36.38     31.55     39.27
+    Metal2        39.10     30.10     44.79
+    Metal3        37.39     25.63     44.24
+    Metal4        40.42     28.60     45.59
+    Metal5        43.55     28.16     49.02
+    TopMetal1     36.55     34.31     38.08
+    TopMetal2      0.00      0.00      0.00
+
+The withdrawn releases 1.0 and 1.1 were not run with the deck again.

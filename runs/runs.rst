@@ -211,3 +211,33 @@ the synthesized count.
      - 1,650,428
      - 42,994
      - ``power_recovery.rst``, ``signoff.rst``, ``release.rst``
+   * - 150 MHz grade, reset and BIST mend (53bc504)
+     - sign-off (OPEN, ``TM2.c`` only)
+     - +0.315 (sign-off)
+     - 0
+     - +0.090
+     - 0
+     - 1 (``TM2.c``)
+     - 1,703,419
+     - 44,044
+     - ``mend.rst``
+   * - low-power base, reset and BIST mend, repeaters up to 500 um
+     - final (flow); clock-tree check failed, 3.125 ns
+     - not kept
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 43,143
+     - ``mend.rst``
+   * - low-power base, repeaters up to 1 mm (53bc504)
+     - sign-off (OPEN, ``TM2.c`` only)
+     - +0.294 (sign-off)
+     - 0
+     - +0.085
+     - 0
+     - 1 (``TM2.c``)
+     - 1,651,811
+     - 43,143
+     - ``mend.rst``
