@@ -89,3 +89,28 @@ with ``u_steer_ram2`` alone inverted, at 6.666 ns, the run failed:
 and it passed on the mended RTL. Sign-off's mutants check on release 1.2,
 run by ``make ci`` on this change, then caught 29 of 30 and 19 of 20, and
 survivors 9 and 93 are left, both judged above.
+
+The low-power base draws its own mutants from its RTL. Its sign-off caught
+29 of 30 and 19 of 20, with survivor 9, judged above, and one new one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no port sees it
+   * - 110
+     - ``u_cov_ram0.u_control.u_reset_sync.stable`` stuck at 1
+     - The wrapper's own copy of the core reset never asserts, so its port
+       state and access flops are not cleared at the reset's first edge.
+       Every requester is in reset and drops its request, so those flops
+       clear at the next edge of the wrapper's clock, which the access in
+       flight keeps running. The reset term that keeps the trunk gate open
+       is given by the other eleven wrappers, whose synchronizers see the
+       same reset on the same clock. The covariance unit does not reach the
+       bank within the few cycles in which a BIST port switch could still
+       be draining.
+
+It was not run by hand beyond sign-off's twelve bench runs and the wake
+bench, which all passed on it.
