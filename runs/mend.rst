@@ -67,8 +67,8 @@ each followed by a read-back of every steering table word; a sweep of core
 resets across the acknowledge of a LOADING read at a 50 MHz ``pclk``; BIST
 entry during a scan and exit during a covariance; and after each march a
 read of two words of each steering bank, which must hold the background
-that the march leaves ("Mutants", section Mutants of the mended RTL). Two assertions were
-added to the RTL: the SRAM control checks that a macro's enable, write
+that the march leaves ("Mutants", section Mutants of the mended RTL). Two
+assertions were added to the RTL: the SRAM control checks that a macro's enable, write
 enable, address and data change only at a ``clk`` edge, and the bridge
 checks that the held response does not change while it may take it.
 
@@ -98,8 +98,8 @@ Layout of the 150 MHz grade
 
 The grade was laid out from synthesis with its settings unchanged. The mend
 added 377 cells after synthesis (44,044 against 43,667) and 1,000 placed
-cells (55,444 against 54,444). The routed tree's skew came to 0.549 ns at the slow corner
-against the 0.55 ns that the check holds, because useful skew delays the
+cells (55,444 against 54,444). The routed tree's skew came to 0.549 ns at
+the slow corner against the 0.55 ns that the check holds, because useful skew delays the
 lanes' early leaves as before.
 
 Clock tree of the low-power base
@@ -121,9 +121,12 @@ showed two causes:
   estimated, which cost 0.17 ns. Nine clock nets were over 1.5 times their
   span.
 
-Each attempt below ran from the same placed database at four or eight
-threads, through routing, the last sizing stage and extraction, and was
-judged by ``make clock-tree-final`` at the slow corner.
+Each attempt below started from the mended base's placed database, or from
+its routed one where it changed only the routing or the routed tree, went
+on through extraction, and was judged by the clock-tree check of the final
+stage (``scripts/clock_tree_report.tcl``) at the slow corner. The slew aim,
+the wire estimate and the two sizing attempts were run first, on the same
+inputs, and their figures were not all kept.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +153,10 @@ judged by ``make clock-tree-final`` at the slow corner.
      - 
      - 
      - setup slack fell to -1.08 ns
+   * - the buffers below the late branches' gates sized up after routing
+     - 
+     - 
+     - too little gain; stopped on a cell that the last stage holds
    * - estimates from the extraction rules while the tree is built
      - 3.141
      - 0.482

@@ -97,16 +97,18 @@ on the final netlist with extracted parasitics.
 
 ## Withdrawn releases
 
-Release 1.0 (signed off at c2ffc69) and release 1.1, release 1.0 plus ECO 1
-on its routed database (signed off at 97d5f00), were signed off before the
-density deck was turned on and before the faults that the mend removes were
-found. Their frozen RTL, testbench and flow, ECO 1's patches in `eco/` and
-`flow/eco.tcl` stay in the tree, because releases 1.2 and 1.3 are built on
-them: the mend is patched on top of ECO 1's sources, and the new layouts
-take release 1.1's routed pins. `make signoff` therefore still builds both
-layouts and checks that their routed DEFs are unchanged, but signs off only
-releases 1.2 and 1.3. `make signoff-10` and `make signoff-eco1` still run
-their sign-offs and were last run at those commits.
+Release 1.0 (first signed off at c2ffc69) and release 1.1, release 1.0
+plus ECO 1 on its routed database (first signed off at 97d5f00), were last
+signed off with the other levels at 6b357e5 (`runs/signoff.rst`, "Four
+levels at 6b357e5"), before the density deck was turned on and before the
+faults that the mend removes were found. Their frozen RTL, testbench and
+flow, ECO 1's patches in `eco/` and `flow/eco.tcl` stay in the tree,
+because releases 1.2 and 1.3 are built on them: the mend is patched on top
+of ECO 1's sources, and the new layouts take release 1.1's routed pins.
+`make signoff` therefore still builds both layouts and checks that their
+routed DEFs are unchanged, but signs off only releases 1.2 and 1.3. `make
+signoff-10` and `make signoff-eco1` still run their sign-offs, which CI
+leaves out.
 
 ## Hand-off
 
