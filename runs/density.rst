@@ -234,4 +234,8 @@ files:
     TopMetal1     36.55     34.31     38.08
     TopMetal2      0.00      0.00      0.00
 
-The withdrawn releases 1.0 and 1.1 were not run with the deck again.
+The withdrawn releases' layouts were held to the deck as well, with
+``signoff run signoff/kediri_doa.toml --only drc`` and the same for ECO 1's
+configuration, each with an ``--out`` of its own, on the GDS files that
+``make gds`` and ``make eco1-gds`` built at 8135c94. Both ended with ``drc``
+open on ``TM2.c`` alone (``3 of 4 items passed``).

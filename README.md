@@ -108,7 +108,8 @@ of ECO 1's sources, and the new layouts take release 1.1's routed pins.
 `make signoff` therefore still builds both layouts and checks that their
 routed DEFs are unchanged, but signs off only releases 1.2 and 1.3. `make
 signoff-10` and `make signoff-eco1` still run their sign-offs, which CI
-leaves out.
+leaves out. Their layouts were held to the density deck once more, alone
+(`runs/density.rst`), and passed every rule but `TM2.c`.
 
 ## Hand-off
 
