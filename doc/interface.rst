@@ -362,8 +362,9 @@ Where requests meet
    * - Leaving BIST
      - BIST overwrites every memory, including the tables. Lower
        ``mbist_mode``, apply a core reset, read CAPABILITY until it answers
-       OKAY, reload the tables and set RUN. Beats that the intake takes
-       between lowering ``mbist_mode`` and the core reset are lost.
+       OKAY, reload the tables and set RUN. Detections whose beats the
+       intake takes between lowering ``mbist_mode`` and the core reset may
+       be lost or give a wrong result.
    * - Core reset alone
      - The pipeline, queue, sequence counter and registers are cleared.
        ``snap_ready`` and ``res_valid`` stay low. Detections in flight are
