@@ -667,17 +667,22 @@ $(ECO1_BENCH) &: $(wildcard tb/*) eco/eco1_tb.patch
 	$(call patched_copy,tb,eco/eco1_tb.patch)
 eco1-sources: $(ECO1_RTL) $(ECO1_BENCH)
 
-# RESET AND BIST MEND
-# Releases 1.2 and 1.3 take a second change on top of ECO 1's, patched into
-# copies of ECO 1's sources in the same way.
+# RESET, BIST AND TABLE MENDS
+# Releases 1.2 and 1.3 take two more changes on top of ECO 1's, patched in
+# this order into copies of ECO 1's sources in the same way: the reset and
+# BIST mend, then the table mend, under which a steering bank reports a request
+# that its BIST port switch drops.
+MEND_RTL_PATCHES := eco/mend_rtl.patch eco/table_rtl.patch
+MEND_BENCH_PATCHES := eco/mend_tb.patch eco/table_tb.patch
 patched_over = rm -rf $(2)/$(3).new && mkdir -p $(2)/$(3).new && cp -r $(1)/$(3) $(2)/$(3).new/ \
-	&& patch -d $(2)/$(3).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(4) \
+	&& for change in $(4); do \
+		patch -d $(2)/$(3).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$change || exit 1; done \
 	&& rm -rf $(2)/$(3) && mv $(2)/$(3).new/$(3) $(2)/$(3) && rmdir $(2)/$(3).new
 
-$(MEND_RTL) &: $(ECO1_RTL) eco/mend_rtl.patch
-	$(call patched_over,$(ECO1_SRC),$(MEND_SRC),rtl,eco/mend_rtl.patch)
-$(MEND_BENCH) &: $(ECO1_BENCH) eco/mend_tb.patch
-	$(call patched_over,$(ECO1_SRC),$(MEND_SRC),tb,eco/mend_tb.patch)
+$(MEND_RTL) &: $(ECO1_RTL) $(MEND_RTL_PATCHES)
+	$(call patched_over,$(ECO1_SRC),$(MEND_SRC),rtl,$(MEND_RTL_PATCHES))
+$(MEND_BENCH) &: $(ECO1_BENCH) $(MEND_BENCH_PATCHES)
+	$(call patched_over,$(ECO1_SRC),$(MEND_SRC),tb,$(MEND_BENCH_PATCHES))
 mend-sources: $(MEND_RTL) $(MEND_BENCH)
 
 # The design file names the patched copies and adds the ECO's bench runs.
@@ -753,7 +758,7 @@ signoff-eco1: eco1-gds eco1-views $(ECO1_DIR)/design.json $(ECO1_DIR)/eco_synth.
 endif
 
 # 150 MHZ GRADE
-# The grade is release 1.1's function with the reset and BIST mend, built anew
+# The grade is release 1.1's function with the reset, BIST and table mends, built anew
 # at 6.666 ns. Its make runs the main rules with LEVEL=$(GRADE), after ECO 1,
 # whose routed pins it takes. make place-150 runs the main target place for
 # the grade, and so on.
@@ -790,7 +795,7 @@ ifeq ($(LEVEL),$(DESIGN))
 endif
 
 # LOW-POWER BASE
-# Release 1.3 is release 1.1's function with the reset and BIST mend and the
+# Release 1.3 is release 1.1's function with the reset, BIST and table mends and the
 # power patch on top of ECO 1's, built anew at release 1.0's clocks in release
 # 1.1's outline and pins.
 # make place-lp runs the main target place for it, and so on.

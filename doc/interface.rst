@@ -346,6 +346,9 @@ Where requests meet
        stays low.
    * - Table access while the engine runs
      - PSLVERR, no effect, no memory access (see "Steering tables").
+   * - Table access across a change of ``mbist_mode``
+     - The access completes normally, or ends with PSLVERR, no effect and
+       no memory access. This holds for the rise and the fall of the mode.
    * - LOADING or THRESHOLD written while the engine runs
      - Allowed. A detection uses the LOADING value seen when its
        covariance starts and the THRESHOLD value seen when its peak search

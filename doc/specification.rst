@@ -424,7 +424,9 @@ complement. A comparator beside each macro sets that macro's bit in
 MBIST_FAIL_MAP. Each wrapper switches A_BIST_EN from its own flop only
 after a cycle with both ports idle, and keeps both idle for the cycle after,
 because the macro allows no access in the cycle before or after the
-change.
+change. A functional request that meets the switch makes no access, and the
+wrapper reports the drop to the requester in the request cycle. The register
+file then ends the table access with PSLVERR, as a refused one.
 
 Floorplan and clocking
 ----------------------
