@@ -9,8 +9,8 @@ rtl = "build/kediri_doa_mend/src/rtl"
 make = "make LEVEL=kediri_doa_150"
 constraints = "constraints/kediri_doa_150"
 suffix = ""
-skipped_chain = "chain 3 has 1042 flops in the netlist and 1043 in the report"
-long_chain = "chain 0 has 1082 flops, over the 1054 that even chains allow"
+skipped_chain = "chain 3 has 1041 flops in the netlist and 1042 in the report"
+long_chain = "chain 0 has 1081 flops, over the 1054 that even chains allow"
 
 [files]
 synth = "build/kediri_doa_150/synth/kediri_doa.v"

@@ -11,8 +11,8 @@ rtl = "build/kediri_doa_lp/src/rtl"
 make = "make LEVEL=kediri_doa_lp"
 constraints = "constraints/kediri_doa_lp"
 suffix = ""
-skipped_chain = "chain 3 has 1042 flops in the netlist and 1043 in the report"
-long_chain = "chain 0 has 1081 flops, over the 1055 that even chains allow"
+skipped_chain = "chain 3 has 1043 flops in the netlist and 1044 in the report"
+long_chain = "chain 0 has 1083 flops, over the 1055 that even chains allow"
 
 [files]
 synth = "build/kediri_doa_lp/synth/kediri_doa.v"
