@@ -1,13 +1,13 @@
 --- a/tb/kediri_doa_tb.sv
 +++ b/tb/kediri_doa_tb.sv
-@@ -2046,6 +2046,131 @@
+@@ -2046,6 +2046,139 @@
      wait_results(results_done + 2, {"detections after ", what});
    endtask
  
 +  // TABLE ACCESS MET BY A MODE CHANGE
 +  // mbist_mode may change at any time, so a table access that meets the change may end OKAY
 +  // or with PSLVERR. An OKAY read carries the word at TABLE_ADDR, a write answered OKAY
-+  // lands, and one answered PSLVERR has no effect. The mode changes offset ns after the
++  // lands, and an access answered PSLVERR has no effect. Only an OKAY moves TABLE_ADDR on. The mode changes offset ns after the
 +  // setup of the TABLE_DATA_HI access, from before the register file decodes it until after
 +  // it has ended.
 +  task automatic write_table_word(input logic [9:0] address, input logic [47:0] word);
@@ -24,6 +24,12 @@
 +    bank = index[1:0];
 +    return {row[7:2], bank, row[1:0]};
 +  endfunction
++
++  task automatic check_table_step(input logic [9:0] address, input bit error, input string what);
++    logic [9:0] next;
++    next = error ? address : address + 10'd1;
++    check_reg(TABLE_ADDR, {22'h0, next}, $sformatf("TABLE_ADDR after the %s answered %s", what, response(error)));
++  endtask
 +
 +  task automatic leave_mode_case(input string what);
 +    wait_cycles(20);
@@ -66,6 +72,7 @@
 +    join
 +    if (!error && data !== {8'h0, steering[address][47:24]})
 +      fail($sformatf("%s answered OKAY with %08h, the word's high half is %06h", what, data, steering[address][47:24]));
++    check_table_step(address, error, what);
 +    note($sformatf("%s: %s", what, response(error)));
 +    while (mbist_done !== 1'b1) next_cycle();
 +    if (mbist_fail !== 1'b0) fail({what, ": mbist_fail is high after the march"});
@@ -105,6 +112,7 @@
 +        mbist_mode = 1'b0;
 +      end
 +    join
++    check_table_step(address, error, what);
 +    leave_mode_case(what);
 +    read_table_word(address, landed);
 +    if (!error && landed !== value)
@@ -132,7 +140,7 @@
    task automatic run_mbist();
      logic [31:0] data;
      longint start;
-@@ -2093,6 +2218,9 @@
+@@ -2093,6 +2226,9 @@
      // BIST entered while the lanes scan, early and late in the scan
      bist_during_scan(2400);
      bist_during_scan(4800);
