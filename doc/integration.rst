@@ -772,9 +772,10 @@ These figures are estimates:
 Register path
 -------------
 
-Releases 1.2 and 1.3 carry two changes of the register path over release
-1.0: ECO 1 ("ECO 1, register path across resets" in the run records) and
-the reset and BIST mend ("Reset and BIST mend"). Nothing changes at the pins
+Releases 1.2 and 1.3 carry three changes of the register path over release
+1.0: ECO 1 ("ECO 1, register path across resets" in the run records), the
+reset and BIST mend ("Reset and BIST mend") and the table mend ("Table
+access across a mode change"). Nothing changes at the pins
 or in the abstract. Software sees these differences, which the interface
 description gives ("Where requests meet"):
 
@@ -788,6 +789,8 @@ description gives ("Where requests meet"):
 - The steering tables keep their contents through a core reset, and a table
   write in flight when the reset falls completes or is never made, so no
   reload is needed after a core reset.
+- A table access that meets a rise or fall of ``mbist_mode`` completes
+  normally, or ends with PSLVERR and has no effect.
 
 These hold at any pclk up to 50 MHz.
 
@@ -831,41 +834,42 @@ the views into ``build/kediri_doa_150/handoff/``, with the SDC files from
      - constraints
    * - Insertion delay, slow, typ, fast
      - 2.367, 1.489, 1.000 ns
-     - 2.626, 1.674, 1.141 ns
+     - 2.710, 1.732, 1.185 ns
      - clock-tree check, routed
    * - Skew, slow, typ, fast
      - 0.279, 0.188, 0.140 ns
-     - 0.549, 0.352, 0.243 ns
+     - 0.510, 0.333, 0.233 ns
      - clock-tree check, routed
    * - ``clk`` latency in the views, slow and fast
      - 2.050 to 2.398, 0.841 to 1.019 ns
-     - 2.076 to 2.633, 0.899 to 1.145 ns
+     - 2.199 to 2.716, 0.953 to 1.188 ns
      - empty top (``make handoff-open-150``)
    * - Full-load power, sign-off
      - 57.2 mW
-     - 63.7 mW
+     - 65.6 mW
      - sign-off ``power``
    * - Full-load cell power, typical
      - 45.4 mW
-     - 50.8 mW
+     - 52.6 mW
      - ``make power-ratios``
    * - Static drop, full load
      - 0.55%
-     - 0.65%
+     - 0.72%
      - sign-off ``ir``
 
 The skew is larger because the lanes' first product registers sit behind
 useful-skew buffers. The latest sink is one of them, and the check of the
 routed tree holds skew under 0.55 ns. The CFAR block's and the point-cloud
 buffer's flops must be balanced to the block's insertion delay, about
-2.35 ns at the slow corner (the middle of 2.076 and 2.633 ns) and 1.02 ns at
+2.46 ns at the slow corner (the middle of 2.199 and 2.716 ns) and 1.07 ns at
 the fast one. In the empty top with that balance, every interface kept a
 positive slack at both corners. The tightest were ``res_ready`` in, at
-+0.64 ns of setup at the slow corner, and ``res_data`` out, at +0.14 ns of
-hold at the fast corner.
++0.69 ns of setup at the slow corner, and the APB inputs and ``res_data``
+out, at +0.11 ns of hold at the fast corner.
 
-Power scales with the clock: full load is about 10% higher than release
-1.1's, and the idle and quarter-rate runs stay at 9.7% and 32.7% of it.
+Full load is about 15% higher than release 1.1's, of which the faster
+clock gives about 9%, and the idle and quarter-rate runs come to 10.9% and
+33.5% of it.
 The supply figures above scale with it, and the drop stays far inside its
 limit.
 
@@ -873,10 +877,10 @@ Release 1.3 (low-power base)
 ----------------------------
 
 Release 1.3 is the 137.5 MHz product built for less power ("Power
-recovery" and "Reset and BIST mend", in the run records): the same function
-and detection rate, with sign-off's full-load power at 48.3 mW against
-57.2 mW for release 1.1 and idle standard-cell power at 0.51 mW against
-4.55 mW. It drops into release 1.0's place without a change:
+recovery", "Reset and BIST mend" and "Table access across a mode change",
+in the run records): the same function and detection rate, with sign-off's
+full-load power at 47.4 mW against 57.2 mW for release 1.1 and idle
+standard-cell power at 0.45 mW against 4.55 mW. It drops into release 1.0's place without a change:
 
 - The die, the outline, the 224 signal pins with their order, layers and
   shapes, and the supply pads are release 1.0's. ``make abstract-lp``
@@ -912,38 +916,37 @@ trunk.
      - Source
    * - Insertion delay, slow, typ, fast
      - 2.367, 1.489, 1.000 ns
-     - 2.705, 1.714, 1.136 ns
+     - 2.582, 1.673, 1.137 ns
      - clock-tree check, routed
    * - Skew, slow, typ, fast
      - 0.279, 0.188, 0.140 ns
-     - 0.474, 0.298, 0.198 ns
+     - 0.359, 0.249, 0.192 ns
      - clock-tree check, routed
    * - Full-load power, sign-off
      - 57.2 mW
-     - 48.3 mW
+     - 47.4 mW
      - sign-off ``power``
    * - Full load, slow, typical, fast (with SRAMs)
      - 41.8, 50.3, 61.8 mW
-     - 35.2, 41.7, 50.8 mW
+     - 34.3, 40.8, 49.7 mW
      - ``make power-corners``, ``make power-ratios``
    * - Quarter rate, slow, typical, fast
      - 12.7, 15.3, 18.8 mW
-     - 8.8, 10.4, 12.6 mW
+     - 8.6, 10.1, 12.3 mW
      - the same
    * - Idle, slow, typical, fast
      - 3.7, 4.6, 5.6 mW
-     - 0.46, 0.51, 0.63 mW
+     - 0.41, 0.45, 0.56 mW
      - the same
 
 The CFAR block's and the point-cloud buffer's flops must be balanced to the
 new insertion delay. Opened in an empty top (``make handoff-open-lp``),
-the slow view puts ``clk`` at the block's pins 2.232 to 2.711 ns after the
-port, so the SoC's flops sit at 2.471 ns against 2.229 ns for release 1.1,
-and at 1.038 ns against 0.931 ns at the fast corner. Every interface then
-has positive setup and hold slack, the least 1.080 ns of setup
-(``snap_ready`` out) and 0.392 ns of hold (results out) at the slow corner,
-and 0.139 ns of hold (results out) at the fast corner. ``pclk`` sits at
-1.046 ns. The hand-off folder holds the power reports of the three runs at
+the slow view puts ``clk`` at the block's pins 2.223 to 2.587 ns after the
+port, so the SoC's flops sit at 2.405 ns against 2.229 ns for release 1.1,
+and at 1.043 ns against 0.931 ns at the fast corner. Every interface then
+has positive setup and hold slack, the least 0.846 ns of setup
+(``snap_ready`` out) and 0.376 ns of hold (APB in) at the slow corner, and
+0.119 ns of hold (APB in) at the fast corner. ``pclk`` sits at 0.997 ns. The hand-off folder holds the power reports of the three runs at
 the typical corner and, as ``*.slow.rpt`` and ``*.fast.rpt``, at the other
 two. The supply current at full load falls with the power, so the drop and
 the pads' current stay inside what release 1.1 needed.

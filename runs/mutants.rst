@@ -114,3 +114,14 @@ The low-power base draws its own mutants from its RTL. Its sign-off caught
 
 It was not run by hand beyond sign-off's twelve bench runs and the wake
 bench, which all passed on it.
+
+Mutants of the table mend
+-------------------------
+
+The table mend changes the RTL of both releases again. Both full sign-off
+runs of each new layout, the first and the last at 763047a, drew the same
+survivors as before, 9 and 93 at release 1.2 and 9 and 110 at release 1.3, each judged
+above, and caught 29 of 30 and 19 of 20 at both levels. No mutant fell on the new drop report or
+on its use in the register file. The bench's failure on the RTL before the
+mend ("Table access across a mode change") stands for the mutant that holds
+the report at 0.

@@ -241,3 +241,43 @@ the synthesized count.
      - 1,651,811
      - 43,143
      - ``mend.rst``
+   * - 150 MHz grade, table mend, first sign-off (622ca9c)
+     - sign-off (FAIL, planted scan faults' messages)
+     - +0.224 (sign-off)
+     - 0
+     - +0.091
+     - 0
+     - 1 (``TM2.c``)
+     - 1,703,033
+     - 43,974
+     - ``table.rst``
+   * - low-power base, table mend, first sign-off (622ca9c)
+     - sign-off (FAIL, planted scan faults' messages)
+     - +0.409 (sign-off)
+     - 0
+     - +0.089
+     - 0
+     - 1 (``TM2.c``)
+     - 1,646,106
+     - 43,181
+     - ``table.rst``
+   * - 150 MHz grade, table mend (763047a)
+     - sign-off (OPEN, ``TM2.c`` only)
+     - +0.224 (sign-off)
+     - 0
+     - +0.091
+     - 0
+     - 1 (``TM2.c``)
+     - 1,703,033
+     - 43,974
+     - ``table.rst``
+   * - low-power base, table mend (763047a)
+     - sign-off (OPEN, ``TM2.c`` only)
+     - +0.409 (sign-off)
+     - 0
+     - +0.089
+     - 0
+     - 1 (``TM2.c``)
+     - 1,646,106
+     - 43,181
+     - ``table.rst``

@@ -33,21 +33,21 @@ kediri_doa_150,bench_latency_cycles,5510
 kediri_doa_150,bench_mbist_cycles,2572
 kediri_doa_150,bench_quarter_end_ns,707640
 kediri_doa_150,bench_quarter_start_ns,368580
-kediri_doa_150,cell_area_um2,977386
+kediri_doa_150,cell_area_um2,977000
 kediri_doa_150,core_area_um2,3.24874e+06
 kediri_doa_150,detection_time_ns,21191.2
 kediri_doa_150,die_area_um2,3.42768e+06
 kediri_doa_150,excepted_endpoints,5528
 kediri_doa_150,exceptions,38
-kediri_doa_150,hold_slack_ns,0.089704
+kediri_doa_150,hold_slack_ns,0.091439
 kediri_doa_150,lane_detection_cycles,2384.25
 kediri_doa_150,max_delays_ns,6.6
 kediri_doa_150,period_ns,6.666
-kediri_doa_150,power_mw,63.7236
-kediri_doa_150,setup_slack_ns,0.314706
-kediri_doa_150,synth_cells,44044
+kediri_doa_150,power_mw,65.5597
+kediri_doa_150,setup_slack_ns,0.223787
+kediri_doa_150,synth_cells,43974
 kediri_doa_150,timed_endpoints,54275
-kediri_doa_150,wire_length_um,3.46622e+06
+kediri_doa_150,wire_length_um,3.61867e+06
 kediri_doa_eco1,bench_detection_cycles,3179
 kediri_doa_eco1,bench_full_load_end_ns,715092
 kediri_doa_eco1,bench_full_load_start_ns,368327
@@ -82,17 +82,17 @@ kediri_doa_lp,bench_latency_cycles,5510
 kediri_doa_lp,bench_mbist_cycles,2572
 kediri_doa_lp,bench_quarter_end_ns,785758
 kediri_doa_lp,bench_quarter_start_ns,415875
-kediri_doa_lp,cell_area_um2,925778
+kediri_doa_lp,cell_area_um2,920073
 kediri_doa_lp,core_area_um2,3.24874e+06
 kediri_doa_lp,die_area_um2,3.42768e+06
 kediri_doa_lp,excepted_endpoints,5534
 kediri_doa_lp,exceptions,38
-kediri_doa_lp,hold_slack_ns,0.085049
+kediri_doa_lp,hold_slack_ns,0.088787
 kediri_doa_lp,lane_detection_cycles,2384.25
 kediri_doa_lp,max_delays_ns,7
 kediri_doa_lp,period_ns,7.272
-kediri_doa_lp,power_mw,48.2621
-kediri_doa_lp,setup_slack_ns,0.293961
-kediri_doa_lp,synth_cells,43143
+kediri_doa_lp,power_mw,47.3667
+kediri_doa_lp,setup_slack_ns,0.409059
+kediri_doa_lp,synth_cells,43181
 kediri_doa_lp,timed_endpoints,54308
-kediri_doa_lp,wire_length_um,3.52079e+06
+kediri_doa_lp,wire_length_um,3.38307e+06

@@ -20,7 +20,7 @@ pads: release 1.2, a 150 MHz grade, and release 1.3, a low-power base at
 The figures below come from one sign-off run of each level, `make
 LEVEL=kediri_doa_150 signoff` and `make LEVEL=kediri_doa_lp signoff` with
 `SIGNOFF_FLAGS=--record THREADS=8`, on the build that `make` made from the
-content of commit 53bc504 (`runs/mend.rst`, "Sign-off"). The project's
+content of commit 763047a (`runs/table.rst`, "Sign-off"). The project's
 own figures come from the same builds.
 
 - Neither release is signed off. Each sign-off run ended SIGNOFF OPEN with
@@ -37,11 +37,18 @@ own figures come from the same builds.
   `eco/mend_tb.patch`): the flops that drive each SRAM macro take the core
   reset at a `clk` edge, the register file's held response has no reset,
   the scan sequencer's assertion judges only words that were read, and the
-  synchronized `mbist_mode` is timed in every mode. Both were laid out anew
-  from synthesis (`runs/mend.rst`).
+  synchronized `mbist_mode` is timed in every mode (`runs/mend.rst`).
+- Both releases also take the table mend (`eco/table_rtl.patch`,
+  `eco/table_tb.patch`): an SRAM wrapper reports a request that its BIST
+  port switch drops, and the register file then ends that table access with
+  PSLVERR and no effect. Both releases were laid out anew from synthesis
+  with the two mends (`runs/table.rst`).
 - Releases 1.0 and 1.1 are withdrawn. Their RTL can corrupt a steering
   table word at a core reset, and 1.1 can end a read cut short by a core
-  reset OKAY with wrong data. They are not offered for use.
+  reset OKAY with wrong data. Their register file and SRAM wrappers have
+  the structure that the table mend changes, so a table access that meets
+  a change of `mbist_mode` can end OKAY there too (read, not simulated).
+  They are not offered for use.
 
 ## Releases
 
@@ -50,12 +57,12 @@ own figures come from the same builds.
 | Product | 150 MHz grade | 137.5 MHz low-power base |
 | Core clock | 6.666 ns | 7.272 ns |
 | Sign-off verdict | SIGNOFF OPEN, only `TM2.c` open | SIGNOFF OPEN, only `TM2.c` open |
-| Full-load power, sign-off | 63.72 mW | 48.26 mW |
-| Idle, quarter rate over full load | 9.7%, 32.7% | 1.4%, 27.1% |
-| Setup, hold slack | +0.315, +0.090 ns | +0.294, +0.085 ns |
-| Insertion delay, skew, slow corner | 2.626, 0.549 ns | 2.705, 0.474 ns |
-| Static drop, worse rail | 0.65% | 0.49% |
-| Cells after synthesis, placed | 44,044, 55,444 | 43,143, 54,600 |
+| Full-load power, sign-off | 65.56 mW | 47.37 mW |
+| Idle, quarter rate over full load | 10.9%, 33.5% | 1.2%, 27.1% |
+| Setup, hold slack | +0.224, +0.091 ns | +0.409, +0.089 ns |
+| Insertion delay, skew, slow corner | 2.710, 0.510 ns | 2.582, 0.359 ns |
+| Static drop, worse rail | 0.72% | 0.51% |
+| Cells after synthesis, placed | 43,974, 54,967 | 43,181, 54,041 |
 | Flops behind clock gates | 97.17% | 99.53% |
 | Spare cells | none | 588 in 49 groups |
 | Pins, outline, abstract | release 1.1's | release 1.1's |
@@ -70,21 +77,21 @@ the project's check on the same build.
 | Latency, last beat to result, engine idle | at most 6,500 cycles | 5,510 | 5,510 | bench `latency` | met |
 | Lane rate, cycles per detection x lanes / 4 | at most 2,925 | 2,384 | 2,384 | bench `workload` | met |
 | Detection time (release 1.2's locked goal) | at most 21,276 ns | 3,179 x 6.666 = 21,191 ns | | sign-off `goals` | met |
-| Full-load power (release 1.3's locked goal) | at most 50.3 mW | | 48.26 mW | sign-off `power`, `goals` | met |
-| Setup slack, every mode and corner, extracted | at least 0 | +0.315 ns | +0.294 ns | sign-off `slack` | met |
-| Hold slack, every mode and corner, extracted | at least 0 | +0.090 ns | +0.085 ns | sign-off `slack` | met |
-| Clock insertion delay, clk, SRAM pins included | at most 3.0 ns | 2.626 slow, 1.674 typ, 1.141 fast | 2.705 slow, 1.714 typ, 1.136 fast | `make clock-tree-final` | met |
-| Clock skew, clk (held at 0.55 ns) | at most 0.6 ns | 0.549 slow, 0.352 typ, 0.243 fast | 0.474 slow, 0.298 typ, 0.198 fast | `make clock-tree-final` | met |
-| Static IR drop at full-load power (2% at 1.25 times full load) | at most 1.6% | 0.65% | 0.49% | sign-off `ir` | met |
-| Idle standard-cell power | at most 15% of full load | 9.7% | 1.4% | `make power-ratios` | met |
-| Idle standard-cell power, typical (release 1.3) | at most 2.0 mW | | 0.505 mW | `make power-ratios` | met |
-| Quarter-rate standard-cell power | at most 40% of full load | 32.7% | 27.1% | `make power-ratios` | met |
+| Full-load power (release 1.3's locked goal) | at most 50.3 mW | | 47.37 mW | sign-off `power`, `goals` | met |
+| Setup slack, every mode and corner, extracted | at least 0 | +0.224 ns | +0.409 ns | sign-off `slack` | met |
+| Hold slack, every mode and corner, extracted | at least 0 | +0.091 ns | +0.089 ns | sign-off `slack` | met |
+| Clock insertion delay, clk, SRAM pins included | at most 3.0 ns | 2.710 slow, 1.732 typ, 1.185 fast | 2.582 slow, 1.673 typ, 1.137 fast | `make clock-tree-final` | met |
+| Clock skew, clk (held at 0.55 ns) | at most 0.6 ns | 0.510 slow, 0.333 typ, 0.233 fast | 0.359 slow, 0.249 typ, 0.192 fast | `make clock-tree-final` | met |
+| Static IR drop at full-load power (2% at 1.25 times full load) | at most 1.6% | 0.72% | 0.51% | sign-off `ir` | met |
+| Idle standard-cell power | at most 15% of full load | 10.9% | 1.2% | `make power-ratios` | met |
+| Idle standard-cell power, typical (release 1.3) | at most 2.0 mW | | 0.446 mW | `make power-ratios` | met |
+| Quarter-rate standard-cell power | at most 40% of full load | 33.5% | 27.1% | `make power-ratios` | met |
 | Flops behind clock gates | at least 92% | 97.17% (7,187 of 7,396) | 99.53% (7,362 of 7,397) | `make gating` | met |
 | SRAM enabled cycles, quarter rate | busy cycles + 2% | at most 0.86 of busy | at most 0.86 of busy | `make sram-enable` | met |
 | Synchronized `mbist_mode` timed in every mode | setup and hold | timed, met | timed, met | `make mode-sync`, sign-off `slack` | met |
 | Die area (locked goal) | 3,427,000 to 3,428,500 um2 | 3,427,677 um2 | 3,427,677 um2 | sign-off `goals` | met |
 | Pins, pin order, outline and supply pads | release 1.1's | equal | equal | sign-off `frozen` | met |
-| Cells after synthesis (locked ceiling) | at most 66,000 | 44,044 | 43,143 | sign-off `size` | met |
+| Cells after synthesis (locked ceiling) | at most 66,000 | 43,974 | 43,181 | sign-off `size` | met |
 | DRC with the main, extra and density rules | no marker | `TM2.c` only | `TM2.c` only | sign-off `drc` | open (`tool:` row) |
 | LVS, antennas, routing | clean | clean, 0 router violations | clean, 0 router violations | sign-off `lvs`, `antenna`, `routing` | met |
 | Planted faults of the project's checks | every one caught | 13 of 13 | 14 of 14 | sign-off `faults` | met |
@@ -101,10 +108,10 @@ Release 1.0 (first signed off at c2ffc69) and release 1.1, release 1.0
 plus ECO 1 on its routed database (first signed off at 97d5f00), were last
 signed off with the other levels at 6b357e5 (`runs/signoff.rst`, "Four
 levels at 6b357e5"), before the density deck was turned on and before the
-faults that the mend removes were found. Their frozen RTL, testbench and
-flow, ECO 1's patches in `eco/` and `flow/eco.tcl` stay in the tree,
-because releases 1.2 and 1.3 are built on them: the mend is patched on top
-of ECO 1's sources, and the new layouts take release 1.1's routed pins.
+faults that the two mends remove were found. Their frozen RTL, testbench
+and flow, ECO 1's patches in `eco/` and `flow/eco.tcl` stay in the tree,
+because releases 1.2 and 1.3 are built on them: the mends are patched on
+top of ECO 1's sources, and the new layouts take release 1.1's routed pins.
 `make signoff` therefore still builds both layouts and checks that their
 routed DEFs are unchanged, but signs off only releases 1.2 and 1.3. `make
 signoff-10` and `make signoff-eco1` still run their sign-offs, which CI
@@ -127,13 +134,17 @@ what it needs to place, power, clock, time and test the block, and
 
 - `TM2.c` is open at both levels, as above. No level can be released while
   it is.
-- At release 1.2 the routed skew is 0.549 ns against the 0.55 ns that the
-  clock-tree check holds (0.6 ns is the limit), because useful skew delays
-  the lanes' early leaves.
-- The reset and BIST mend was checked by the bench in RTL and gate-level
-  simulation and by sign-off. Zero-delay simulation cannot show a pin moving
-  inside a macro's setup window, so the SRAM control's pin-timing assertion
-  judges the cycle-level cause, not the analog event.
+- The reset and BIST mend and the table mend were checked by the bench in
+  RTL and gate-level simulation and by sign-off. Zero-delay simulation
+  cannot show a pin moving inside a macro's setup window, so the SRAM
+  control's pin-timing assertion judges the cycle-level cause, not the
+  analog event.
+- The table mend's bench cases move the mode in 26 steps of 3.1 ns across
+  each TABLE_DATA_HI access, reads at the rise and writes at the fall. A
+  write that meets the rise cannot be seen at the ports beyond its response
+  and TABLE_ADDR, because the march then overwrites the word, and reads of
+  TABLE_DATA_LO take the same path as those of TABLE_DATA_HI. Neither was
+  swept. No mutant of either sign-off run fell on the new drop report.
 - Mutants: sign-off catches 29 of 30 and 19 of 20 at both levels. The
   survivors are judged to change nothing at the ports (`runs/mutants.rst`):
   9 and 93 at release 1.2, 9 and 110 at release 1.3. Mutant 110 stops one
@@ -203,7 +214,7 @@ runs with `SIGNOFF_FLAGS=--record`.
 |---|---|
 | `rtl/` | Verilog of release 1.0, one module per file, top `kediri_doa` |
 | `tb/` | self-checking testbench of release 1.0 |
-| `eco/` | ECO 1's RTL and testbench patches, the reset and BIST mend's patches on top of them, and the low-power patch on top of the mend |
+| `eco/` | ECO 1's RTL and testbench patches, the reset and BIST mend's and the table mend's patches on top of them, and the low-power patch on top of the mends |
 | `tests/` | generated cases, the testbenches of the project's own checks, and planted faults |
 | `model/` | bit-exact model, floating reference and case generator |
 | `constraints/` | SDC for the func, shift and mbist modes, release 1.2's in `kediri_doa_150/` and release 1.3's in `kediri_doa_lp/` |
