@@ -72,7 +72,8 @@ density" (section Density before and after fill).
 
 The block meets the kit's density rules on every layer that it draws. The
 kit's density deck runs in every sign-off, and on the layouts of releases
-1.2 and 1.3 it failed only TM2.c ("Reset and BIST mend", section Density). The block draws no
+1.2 and 1.3 it failed only TM2.c ("Table access across a mode change",
+section Sign-off). The block draws no
 TopMetal2, which belongs to the SoC over the whole die. The SoC runs the
 density deck at chip level, where its own TopMetal2 routing, supply taps and
 fill must bring TM2.c to 25% over the block's area.

@@ -239,3 +239,38 @@ The withdrawn releases' layouts were held to the deck as well, with
 configuration, each with an ``--out`` of its own, on the GDS files that
 ``make gds`` and ``make eco1-gds`` built at 8135c94. Both ended with ``drc``
 open on ``TM2.c`` alone (``3 of 4 items passed``).
+
+The density deck on the table mend's layouts
+--------------------------------------------
+
+Releases 1.2 and 1.3 were laid out again with the table mend and signed off
+side by side at 763047a ("Table access across a mode change"). The deck
+again passed every rule but ``TM2.c`` on both. Our own figures of the two
+final GDS files, from ``make density`` in those builds:
+
+.. code-block:: text
+
+    release 1.2   die_%  window_min_%  window_max_%
+    Activ         36.92     35.94     38.32
+    GatPoly       21.40     19.16     23.21
+    Metal1        36.19     31.38     39.71
+    Metal2        38.09     27.77     44.13
+    Metal3        37.01     25.04     43.14
+    Metal4        39.70     27.40     44.21
+    Metal5        43.32     26.91     47.82
+    TopMetal1     37.05     34.14     38.06
+    TopMetal2      0.00      0.00      0.00
+
+    release 1.3   die_%  window_min_%  window_max_%
+    Activ         36.69     35.84     37.66
+    GatPoly       21.57     20.14     22.87
+    Metal1        35.27     30.34     36.82
+    Metal2        39.63     30.49     43.81
+    Metal3        37.99     25.81     42.62
+    Metal4        40.60     28.20     45.57
+    Metal5        45.50     27.81     50.74
+    TopMetal1     37.10     35.44     37.47
+    TopMetal2      0.00      0.00      0.00
+
+Metal3's lowest window at release 1.2, 25.04% at (1200, 400), is 0.04
+points above the kit's 25% window minimum.
