@@ -150,6 +150,9 @@ what it needs to place, power, clock, time and test the block, and
   9 and 93 at release 1.2, 9 and 110 at release 1.3. Mutant 110 stops one
   SRAM wrapper's own reset synchronizer in its released state, which the
   other eleven wrappers mask.
+- Release 1.2's lowest Metal3 window measures 25.04% in the project's own
+  density figures, against the kit's 25% minimum, which the deck passed
+  (`runs/density.rst`).
 - DRC and LVS treat the SRAM macros as the kit's black boxes, so their
   insides were not checked. The stricter antenna deck, which counts only
   drivers joined below the checked metal, was not run.
